@@ -717,9 +717,20 @@ where no track is reserved. Vias and landing shapes inside the footprint of the 
 reach count as pin access, and every other piece of trunk wire counts against the layer rule.
 
 The top trunk runs along the band on M6 and M7 to each lane's ``core_clk`` pin and to the top's
-own clusters, balanced against the lane's insertion delay from its timing view. The lane's
+own clusters, balanced against the lane's insertion delay. The lane's
 ``core_clk`` pin is an M5 shape near the middle of its south edge, under a reserved M6 track, so the
 top lands its trunk on it with a via stack and no wire below M6. Flops and clock buffers are LVT.
+
+The tree builder balances gated branches against free ones only coarsely, and its first top tree
+clocked the registers from 312 to 787 ps. The clock stage therefore walks the core tree once it is
+built and pulls every branch into a 60 ps window that ends at the 97th percentile of the first
+arrivals. From the root down, the first branch that lies wholly early gets ``BUFx4`` delay buffers
+in front of it, and the first that lies late is fed from one level higher if that keeps it inside.
+A lane counts as two sinks, 220 and 270 ps after its pin arrival (its registers' mean latency of
+245 ps, give or take 25 ps), so its registers fall inside the window too. In the fabric tree, whose branches are few
+and high, feeding a branch from higher up slowed its siblings more than it gained, so that tree
+gets delay buffers only. The SRAM clock pins hang on the register tree, each behind a buffer of its
+own fed where the nearest leaf buffer is fed.
 
 Reserved tracks and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -765,9 +776,15 @@ A chain runs out and back along a strip of the placed flops, so both of its ends
 that holds its pins. A lane's chains run up and down vertical strips and end by its south edge. The
 top's own chains run east and back along horizontal strips and end by the west edge. The lanes' scan
 pins stand at the east end of each lane's south edge, so ``scan_in[31:0]`` crosses the block to
-reach them. In functional mode no flop takes its scan input, and the functional constraints cut
-those 32 inputs, because a lane's timing view still holds a setup check on them. The shift mode
-times them.
+reach them. In functional mode no flop takes its scan input and nothing reads ``scan_out``, so the
+functional constraints cut setup from every ``scan_in`` bit and to every ``scan_out`` bit, and keep
+their hold checks. The shift mode times both.
+
+At the top, once the clock tree is built, each chain is reordered so that the flops of one clock
+leaf net follow each other, leaves in the order in which the chain first reaches them. A chain keeps
+its flops and its ends. A scan path then crosses between two branches of the tree only once a leaf.
+In the first tree, 21,813 of the 25,636 links of the top's chains joined flops of different leaves,
+and about as many scan inputs missed hold at the fast corner.
 
 Protocol models
 ---------------

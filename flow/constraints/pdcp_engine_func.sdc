@@ -47,16 +47,13 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 625 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Bits 31:0 of scan_in are wires to the first flops of the lanes' own chains, whose pins stand at
-# the east end of each lane's south edge, up to 470 um from the west edge. With scan_en at 0 no flop
-# takes its scan input, but a lane's timing view keeps a setup check on scan_in, so these paths are
-# cut in this mode only. Shift mode times them. The lanes' scan_out bits and the top's own chains
-# (bits 63:32) stay timed here.
-set lane_scan_in {}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend lane_scan_in "scan_in\[$bit\]"
-}
-set_false_path -from [get_ports $lane_scan_in]
+# With scan_en held at 0 in this mode every flop takes its D input, so no value at scan_in reaches
+# a flop, and scan_out carries a chain's last flop, which the chip reads only in shift mode. Setup
+# on these ports is cut in this mode only, and hold stays checked. Shift mode times both at the
+# shift clock. Without the cut, the top's own chains would be timed at 943 ps from the west edge
+# to flops of either clock, and the lanes' chains to their first flops at the east end of each lane.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # The resets are asynchronous at the pins and meet only the reset synchronizers' first flops.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]

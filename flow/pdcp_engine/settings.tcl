@@ -40,17 +40,36 @@ set trunk_layers M6-M7
 # global routing capacity kept back on every signal layer
 set routing_adjustment 0.25
 
-# The lane's registers are clocked this long after its core_clk pin (slow corner, routed lane),
-# and the buffer that drives each lane pin takes about this much.
-set block_insertion 290
+# The lane's registers are clocked this long after its core_clk pin (mean at the slow corner,
+# routed lane of lane-signoff-3) and spread over about 50 ps around it (59 ps end to end), and the
+# buffer that drives each lane pin takes about this much.
+set block_insertion 245
+set block_spread 50
 set block_buffer_delay 25
 
-# The first tree of the top spreads its registers' clock arrival over 475 ps (312 to 787 ps), and
-# 22,171 endpoints then miss hold. Repairing them would bury a tree that must be rebuilt first, so
-# this pass leaves hold unrepaired at the tree and records the misses.
-set tree_hold_repair 0
+# The tree builder spread the registers' clock over 475 ps (312 to 787 ps), so after it every branch
+# is pulled into a 60 ps window that ends at the 97th percentile of its first arrivals, with each
+# lane's registers inside it. That leaves 40 ps for routing within the 100 ps across the hierarchy.
+set clock_balance_width 60
+set clock_balance_percentile 97
+
+# The fabric tree's branches are few and high. Feeding one from a level higher slowed its siblings
+# more than it gained (315 to 517 ps in twelve rounds), so the fabric clock gets delay buffers only.
+set clock_balance_up {core_clk}
+
+# On the balanced tree 21,236 endpoints still missed hold at the fast corner, most of them scan
+# inputs between neighbours on different branches, where the tree's 5% derate on 700 ps of
+# latency outweighs a flop's clock to output. The chains are therefore reordered by clock leaf
+# once the tree is built, and hold is repaired after that.
+set scan_reorder 1
+set tree_hold_repair 1
 
 # With double spacing on the roots of the 549 gated branches as well as the main tree, trunks held
 # to M6 and M7 and every fourth M7 track reserved, global routing did not converge in 129 iterations.
 # Without the rule it routed with no overflow, so this pass leaves it off.
 set trunk_double_spacing 0
+
+# Incremental global routing reroutes the nets of every repair move, and at this size repair made no
+# progress past its first iteration in 20 minutes, twice. The top repairs on the first route's
+# parasitics and then routes again in full (2.5 minutes).
+set incremental_repair 0

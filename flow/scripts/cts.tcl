@@ -270,6 +270,18 @@ foreach net [clock_network $clock_roots] {
 }
 puts "clock network nets: $marked"
 
+# Where the level asks for it, branches are pulled into a window of clock_balance_width ps.
+if {[info exists clock_balance_width]} {
+  source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
+  balance_clock_tree $clock_roots $clock_balance_up $clock_balance_width $clock_balance_percentile $block_insertion $block_spread 12
+}
+
+# scan chains by clock leaf, where the level asks for it
+if {[info exists scan_reorder] && $scan_reorder} {
+  source $::env(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl
+}
+
+
 # timing with the built tree; port budgets now count from the mean register arrival
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

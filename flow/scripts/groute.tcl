@@ -28,8 +28,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair with global-route parasitics, rerouting only what changed
-global_route -start_incremental
+# repair with global-route parasitics, rerouting only what changed, or everything afterwards where
+# the level routes again in full (incremental_repair 0)
+set incremental [expr {![info exists incremental_repair] || $incremental_repair}]
+if {$incremental} {
+  global_route -start_incremental
+}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 read_mode func
@@ -39,7 +43,11 @@ if {$tree_hold_repair} {
   repair_hold_both_modes $hold_margin -global_routing
 }
 detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_repair.rpt
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_repair.rpt
+} else {
+  global_route -congestion_iterations 100 -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_repair.rpt -verbose
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
