@@ -69,7 +69,8 @@ set tree_hold_repair 1
 # Without the rule it routed with no overflow, so this pass leaves it off.
 set trunk_double_spacing 0
 
-# Incremental global routing reroutes the nets of every repair move, and at this size repair made no
-# progress past its first iteration in 20 minutes, twice. The top repairs on the first route's
-# parasitics and then routes again in full (2.5 minutes).
-set incremental_repair 0
+# Repair on global-route parasitics reroutes the nets of every move, and at this size it made no
+# progress past its first iteration in 20 minutes, twice. On placement estimates it ran, but only
+# repeats the tree stage's repair. The top therefore goes from the tree stage's repair straight to
+# detailed routing and leaves what only the routes show to the ECO rounds.
+set groute_repair 0

@@ -185,6 +185,8 @@ proc balance_clock_tree {roots up_clocks width percentile block_insertion block_
   set balance_delayed [dict create]
   set window_ends [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
+    # New buffers sit on their loads until legalized, and timing read before that was 90 ps off.
+    detailed_placement -max_displacement {1000 200}
     estimate_parasitics -placement
     set balance_moves 0
     set balance_fed [dict create]

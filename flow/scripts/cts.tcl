@@ -260,6 +260,7 @@ foreach net [clock_network $clock_roots] {
   incr split_index
 }
 puts "split nets: $split_index"
+detailed_placement -max_displacement {1000 200}
 
 # Trunk nets are marked as clock nets, so global routing keeps them to the trunk layers. Leaf nets
 # drive register, gate or macro clock pins and route as signals.

@@ -1,7 +1,8 @@
-# Final stage: the hand-off netlist, DEF and SPEF, and timing on extracted parasitics
+# Final stage: the hand-off netlist, DEF and SPEF, and timing on extracted parasitics. It reads the
+# second ECO round's database unless FINISH_INPUT names another stage.
 source $::env(PROJECT_ROOT)/flow/scripts/util.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/kit.tcl
-read_db $::env(LEVEL_BUILD)/5_eco2.odb
+read_db $::env(LEVEL_BUILD)/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_eco2"}].odb
 source $::env(LEVEL_DIR)/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/constraints/$::env(LEVEL)_func.sdc

@@ -6,6 +6,7 @@ source $::env(LEVEL_DIR)/settings.tcl
 set ::clock_tree_built 1
 read_mode func
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 
@@ -28,25 +29,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# repair with global-route parasitics, rerouting only what changed, or everything afterwards where
-# the level routes again in full (incremental_repair 0)
-set incremental [expr {![info exists incremental_repair] || $incremental_repair}]
-if {$incremental} {
+# Repair with global-route parasitics, rerouting only what changed. A level that sets
+# groute_repair to 0 goes on to detailed routing with the tree stage's repair alone.
+if {![info exists groute_repair] || $groute_repair} {
   global_route -start_incremental
-}
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-read_mode func
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-if {$tree_hold_repair} {
-  repair_hold_both_modes $hold_margin -global_routing
-}
-detailed_placement -max_displacement {1000 200}
-if {$incremental} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  read_mode func
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  if {$tree_hold_repair} {
+    repair_hold_both_modes $hold_margin -global_routing
+  }
+  detailed_placement -max_displacement {1000 200}
   global_route -end_incremental -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_repair.rpt
-} else {
-  global_route -congestion_iterations 100 -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_repair.rpt -verbose
 }
 
 estimate_parasitics -global_routing
