@@ -168,6 +168,26 @@ the SRAMs' typical-only model are estimates.
      - 0
      - 52.0% of the core; open on rtl and ir, 16 slew pins
      - :doc:`lane-signoff-3`
+   * - top-cts-2
+     - pdcp_engine
+     - balanced tree, chains by clock leaf, setup and hold repair
+     - -118.4
+     - -2,002
+     - -67.1, after 15,915 hold buffers
+     - not routed
+     - not routed
+     - core registers clocked 570 to 740 ps
+     - :doc:`top-cts-2`
+   * - top-groute-2
+     - pdcp_engine
+     - global route, no repair
+     - -211.7
+     - -42,442
+     - -103.5
+     - 0
+     - not routed
+     - 28.7% of routing resources used
+     - :doc:`top-groute-2`
 
 RTL freeze
 ----------
