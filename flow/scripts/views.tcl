@@ -39,10 +39,18 @@ set tracks [[[block] findTrackGrid $tech_layer] getGridY]
 set keep [expr {[$tech_layer getWidth] * 1.5}]
 set die [[block] getDieArea]
 set strips {}
-for {set index 0} {$index + $reserved_every < [llength $tracks]} {incr index $reserved_every} {
-  set low [expr {[lindex $tracks $index] + $keep}]
-  set high [expr {[lindex $tracks [expr {$index + $reserved_every}]] - $keep}]
-  lappend strips [format "      RECT %.4f %.4f %.4f %.4f ;" 0 [expr {double($low) / $units}] [expr {double([$die xMax]) / $units}] [expr {double($high) / $units}]]
+set bounds [list [$die yMin]]
+for {set index 0} {$index < [llength $tracks]} {incr index $reserved_every} {
+  lappend bounds [expr {[lindex $tracks $index] - $keep}] [expr {[lindex $tracks $index] + $keep}]
+}
+lappend bounds [$die yMax]
+
+# The strips also run from the die's edges to the first and last reserved tracks. Without the last
+# one the top routed clock wire on two free M6 tracks along the lanes' north edge.
+foreach {low high} $bounds {
+  if {$high > $low} {
+    lappend strips [format "      RECT %.4f %.4f %.4f %.4f ;" 0 [expr {double($low) / $units}] [expr {double([$die xMax]) / $units}] [expr {double($high) / $units}]]
+  }
 }
 
 # rewrite the M6 part of the obstruction
