@@ -4,7 +4,16 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # generic synthesis, flat
-synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# A level with SYNTH_KEEP_REGISTERS keeps every RTL register under its own name, so that it can be
+# matched against the RTL: no FSM recoding, and a keep on each flop so that opt_merge shares none.
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS)} {
+  yosys proc
+  flatten
+  setattr -set keep 1 {t:$*dff*}
+  synth -flatten -nofsm -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+} else {
+  synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+}
 synth -top $::env(DESIGN_NAME) -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
