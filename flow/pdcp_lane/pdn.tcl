@@ -15,12 +15,15 @@ define_pdn_grid -name lane_sram -voltage_domains {CORE} -macro -default -halo {2
 add_pdn_connect -grid lane_sram -layers {M4 M5}
 pdngen
 
-# M6 straps on the middle track between two reserved tracks (track 2 of every five):
-# VDD every 17 groups of five (5.44 um), VSS 8 groups above it
+# M6 straps on the middle track between two reserved tracks (track 2 of every five), three of each
+# net in every 17 groups of five (5.44 um): VDD on tracks 22, 52 and 77, VSS on 7, 37 and 62.
+# Each M5 crossing has a single VIA56 cut of about 12 ohm, and with one strap a net these cuts
+# carried most of the drop at the register files (0.7 mA a cut beside the round-key cache).
+# Tracks 22 and 62 are the first straps, on which the top lands its grid.
 set core [[block] getCoreArea]
 set inside [list [expr {[$core yMin] + 1000}] [expr {[$core yMax] - 1000}]]
-set vdd_centres [track_centres M6 22 85 {*}$inside]
-set vss_centres [track_centres M6 62 85 {*}$inside]
+set vdd_centres [concat {*}[lmap track {22 52 77} {track_centres M6 $track 85 {*}$inside}]]
+set vss_centres [concat {*}[lmap track {7 37 62} {track_centres M6 $track 85 {*}$inside}]]
 add_straps VDD M6 $vdd_centres [$core xMin] [$core xMax]
 add_straps VSS M6 $vss_centres [$core xMin] [$core xMax]
 puts "M5-M6 vias: [connect_straps VDD M5 M6 VIA56] VDD, [connect_straps VSS M5 M6 VIA56] VSS"
