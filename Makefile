@@ -37,10 +37,10 @@ COMMON_SCRIPTS := flow/scripts/util.tcl flow/scripts/kit.tcl
 floorplan_SCRIPTS := flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/reserved_tracks.tcl
 pdn_SCRIPTS := flow/scripts/pdn.tcl flow/scripts/straps.tcl
 place_SCRIPTS := flow/scripts/place.tcl flow/scripts/padding.tcl flow/scripts/scan_stitch.tcl
-cts_SCRIPTS := flow/scripts/cts.tcl flow/scripts/padding.tcl
-groute_SCRIPTS := flow/scripts/groute.tcl flow/scripts/padding.tcl
+cts_SCRIPTS := flow/scripts/cts.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
+groute_SCRIPTS := flow/scripts/groute.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
 route_SCRIPTS := flow/scripts/route.tcl
-eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/padding.tcl
+eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
 finish_SCRIPTS := flow/scripts/finish.tcl
 $(foreach step,floorplan pdn place cts groute route eco finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-synth,flow/$(level)/config.mk flow/synth/synth.tcl)))

@@ -22,6 +22,11 @@ set max_routing_layer M6
 # rows stop 2 um from every macro, room for its hold buffers
 set macro_halo_x 2.0
 
+# scan_en tree at every repair: fanout limit and slew margin (%), because routed nets of 70 loads
+# had 2.6 times the slew that placement estimated
+set scan_enable_max_fanout 24
+set scan_enable_slew_margin 35
+
 # hold repair margin (ps) at the fast corner, for the 4 to 6 ps that flat timing adds inside a block
 set hold_margin 10
 

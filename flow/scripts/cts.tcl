@@ -7,12 +7,14 @@ read_sdc $::env(PROJECT_ROOT)/flow/constraints/$::env(LEVEL)_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/scan_enable.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 
 # Scan enable stays free in the flow: its net then gets a buffer tree, and the chains get hold repair.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+repair_scan_enable
 detailed_placement -max_displacement {1000 200}
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops

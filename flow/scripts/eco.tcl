@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_mode func
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/scan_enable.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_BUILD)/$eco_input.spef
@@ -28,6 +29,7 @@ remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
+repair_scan_enable
 read_mode func
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_BUILD)/$eco_input.spef

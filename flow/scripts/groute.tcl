@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_mode func
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/scan_enable.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 
 # Signal nets use the level's layers. Trunk nets (clock nets that drive no register, gate or macro
@@ -32,6 +33,7 @@ report_tns
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+repair_scan_enable
 read_mode func
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
