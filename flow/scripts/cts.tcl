@@ -14,7 +14,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_scan_enable
 detailed_placement -max_displacement {1000 200}
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops
@@ -271,6 +270,12 @@ foreach net [clock_network $clock_roots] {
   incr marked
 }
 puts "clock network nets: $marked"
+
+# The scan_en tree gets its own repair only once the tree is built: the tree builder sizes its
+# clusters by a fanout limit when the design has one, and the limit that remains would be huge.
+estimate_parasitics -placement
+repair_scan_enable
+detailed_placement -max_displacement {1000 200}
 
 # timing with the built tree; port budgets now count from the mean register arrival
 set_propagated_clock [all_clocks]
