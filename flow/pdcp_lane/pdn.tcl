@@ -20,12 +20,23 @@ pdngen
 # Each M5 crossing has a single VIA56 cut of about 12 ohm, and with one strap a net these cuts
 # carried most of the drop at the register files (0.7 mA a cut beside the round-key cache).
 # Tracks 22 and 62 are the first straps, on which the top lands its grid.
+# Over the state RAM only M5 and M6 are free for signals, and with the added straps there its
+# north-east corner overflowed in global routing, so these start east of it (2 um off) at its rows.
 set core [[block] getCoreArea]
 set inside [list [expr {[$core yMin] + 1000}] [expr {[$core yMax] - 1000}]]
-set vdd_centres [concat {*}[lmap track {22 52 77} {track_centres M6 $track 85 {*}$inside}]]
-set vss_centres [concat {*}[lmap track {7 37 62} {track_centres M6 $track 85 {*}$inside}]]
-add_straps VDD M6 $vdd_centres [$core xMin] [$core xMax]
-add_straps VSS M6 $vss_centres [$core xMin] [$core xMax]
+set ram [[lindex [insts_of_master fakeram7_64x256] 0] getBBox]
+set ram_low [expr {[$ram yMin] - 2000}]
+set ram_high [expr {[$ram yMax] + 2000}]
+set ram_east [expr {[$ram xMax] + 2000}]
+foreach {net_name first added} {VDD 22 {52 77} VSS 62 {7 37}} {
+  add_straps $net_name M6 [track_centres M6 $first 85 {*}$inside] [$core xMin] [$core xMax]
+  foreach track $added {
+    foreach centre [track_centres M6 $track 85 {*}$inside] {
+      set from [expr {$centre > $ram_low && $centre < $ram_high ? $ram_east : [$core xMin]}]
+      add_straps $net_name M6 [list $centre] $from [$core xMax]
+    }
+  }
+}
 puts "M5-M6 vias: [connect_straps VDD M5 M6 VIA56] VDD, [connect_straps VSS M5 M6 VIA56] VSS"
 add_supply_pins VDD M6
 add_supply_pins VSS M6
