@@ -79,10 +79,3 @@ reason = "the sequencer state is reset and only ever loaded with its fifteen nam
 module = "pdcp_lane_framing"
 text = ["STATUS_BAD_COMMAND : STATUS_DONE"]
 reason = "the top hands each work order exactly wo_length bytes, at most 9,216, so the byte count always matches and the 11-bit word index cannot wrap. No input at the engine's ports reaches status 3 from a lane. The lane's unit bench drives it in its length-mismatch run."
-
-# Synthesis recoded or merged these registers, so the netlist has no register of their names:
-# Yosys's fsm pass recodes the sequencer state to one-hot, and opt_merge shares equal registers
-# (the SRAM wrappers' read flags, the output strobes and credit, the keystream word count).
-[[retimed]]
-registers = ["u_sequencer.state*", "state_row*", "u_keystream.word_count*", "u_in_buffer.queue_read*", "out_strb*", "status*", "u_key_cache.u_high.read_pending", "u_state_ram.read_stage1", "u_in_buffer.u_words.read_pending", "in_credit", "done_status*"]
-reason = "Yosys recodes the sequencer's state machine and merges equal registers; what they feed rests on the random runs"
