@@ -33,8 +33,10 @@ set hold_margin 10
 # clock trunks, root to the last buffer level
 set trunk_layers M5-M6
 
-# global routing capacity kept back on every signal layer
-set routing_adjustment 0.25
+# global routing capacity kept back on every signal layer. At 0.25 the netlist that keeps its
+# registers left 38 overflows over the state RAM's north-east corner after 100 iterations;
+# at 0.15 it routes without overflow in 14.
+set routing_adjustment 0.15
 
 # hold repair once the tree is built
 set tree_hold_repair 1
