@@ -5,12 +5,13 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # generic synthesis, flat
 # A level with SYNTH_KEEP_REGISTERS keeps every RTL register under its own name, so that it can be
-# matched against the RTL: no FSM recoding, and a keep on each flop so that opt_merge shares none.
+# matched against the RTL: no FSM recoding, a keep on each flop so that opt_merge shares none, and
+# no read-address register folded into a memory, where memory_map rebuilds it without its name.
 if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS)} {
   yosys proc
   flatten
   setattr -set keep 1 {t:$*dff*}
-  synth -flatten -nofsm -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+  synth -flatten -nofsm -nordff -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 } else {
   synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 }
