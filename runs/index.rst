@@ -168,6 +168,16 @@ the SRAMs' typical-only model are estimates.
      - 0
      - 52.0% of the core; open on rtl and ir, 16 slew pins
      - :doc:`lane-signoff-3`
+   * - lane-route-2
+     - pdcp_lane
+     - rebuild from synthesis to detailed route; ir, electrical and slack checks
+     - -11.2
+     - -19.2
+     - +3.8
+     - 0
+     - 0 router markers
+     - 51.5% of the core; ir 0.72%, rtl passes on the placed lane
+     - :doc:`lane-route-2`
 
 RTL freeze
 ----------
