@@ -273,9 +273,11 @@ puts "clock network nets: $marked"
 
 # The scan_en tree gets its own repair only once the tree is built: the tree builder sizes its
 # clusters by a fanout limit when the design has one, and the limit that remains would be huge.
-estimate_parasitics -placement
-repair_scan_enable
-detailed_placement -max_displacement {1000 200}
+if {[info exists scan_enable_slew_margin]} {
+  estimate_parasitics -placement
+  repair_scan_enable
+  detailed_placement -max_displacement {1000 200}
+}
 
 # timing with the built tree; port budgets now count from the mean register arrival
 set_propagated_clock [all_clocks]
