@@ -123,3 +123,6 @@ Not done
 - The added M6 straps in the rows of the state RAM run only the 61 um from 2 um east of the RAM to
   the core's east edge. The top can only land on them where its straps cross them.
 - ``--record`` was not run, so ``runs/signoff.csv`` keeps the row of lane-signoff-3.
+- Commit ``b5d3cfc``, made after this build, runs the tree stage's ``scan_en`` steps only at a
+  level that sets them, so the lane's steps are as built here. The stage's script changed, though,
+  so ``make`` redoes the lane from the tree stage.
