@@ -188,6 +188,16 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 28.7% of routing resources used
      - :doc:`top-groute-2`
+   * - lane-route-2
+     - pdcp_lane
+     - rebuild from synthesis to detailed route; ir, electrical and slack checks
+     - -11.2
+     - -19.2
+     - +3.8
+     - 0
+     - 0 router markers
+     - 51.5% of the core; ir 0.72%, rtl passes on the placed lane
+     - :doc:`lane-route-2`
 
 RTL freeze
 ----------

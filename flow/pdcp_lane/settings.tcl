@@ -22,14 +22,21 @@ set max_routing_layer M6
 # rows stop 2 um from every macro, room for its hold buffers
 set macro_halo_x 2.0
 
+# scan_en tree at every repair: fanout limit and slew margin (%), because routed nets of 70 loads
+# had 2.6 times the slew that placement estimated
+set scan_enable_max_fanout 24
+set scan_enable_slew_margin 35
+
 # hold repair margin (ps) at the fast corner, for the 4 to 6 ps that flat timing adds inside a block
 set hold_margin 10
 
 # clock trunks, root to the last buffer level
 set trunk_layers M5-M6
 
-# global routing capacity kept back on every signal layer
-set routing_adjustment 0.25
+# global routing capacity kept back on every signal layer. At 0.25 the netlist that keeps its
+# registers left 38 overflows over the state RAM's north-east corner after 100 iterations;
+# at 0.15 it routes without overflow in 14.
+set routing_adjustment 0.15
 
 # hold repair once the tree is built
 set tree_hold_repair 1

@@ -7,6 +7,7 @@ read_sdc $::env(PROJECT_ROOT)/flow/constraints/$::env(LEVEL)_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/scan_enable.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 
 # Scan enable stays free in the flow: its net then gets a buffer tree, and the chains get hold repair.
@@ -282,6 +283,13 @@ if {[info exists scan_reorder] && $scan_reorder} {
   source $::env(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl
 }
 
+# The scan_en tree gets its own repair only once the tree is built: the tree builder sizes its
+# clusters by a fanout limit when the design has one, and the limit that remains would be huge.
+if {[info exists scan_enable_slew_margin]} {
+  estimate_parasitics -placement
+  repair_scan_enable
+  detailed_placement -max_displacement {1000 200}
+}
 
 # timing with the built tree; port budgets now count from the mean register arrival
 set_propagated_clock [all_clocks]
