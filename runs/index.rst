@@ -198,6 +198,16 @@ the SRAMs' typical-only model are estimates.
      - 0 router markers
      - 51.5% of the core; ir 0.72%, rtl passes on the placed lane
      - :doc:`lane-route-2`
+   * - top-signoff-1
+     - pdcp_engine
+     - detailed route (no ECO round), GDS, full sign-off run
+     - -236.9
+     - -42,332
+     - -102.1
+     - 0
+     - 0 (router and deck)
+     - 18,509 of cells, 119,550 placed; 17 checks pass, 12 fail
+     - :doc:`top-signoff-1`
 
 RTL freeze
 ----------

@@ -1,0 +1,97 @@
+top-signoff-1: the routed top and its first full sign-off run
+=============================================================
+
+The top was routed from the global route of top-groute-2 (flow of commit ``2249121`` for the
+stages after it), with no ECO round, and taken through the final stage, extraction and the flow's
+streamer to GDS. The lanes are the views and GDS of lane-signoff-3 (their abstract as the top's
+floorplan read it). Then ``signoff run signoff/pdcp_engine.toml -j 8`` ran every check, in 56
+minutes.
+
+.. image:: top-signoff-1.png
+
+Detailed routing took 64.5 minutes at 8 threads and 29.7 GB, from 39,007 markers after the first
+pass to none after the seventh. Antennas: none found. The final stage read, on extracted
+parasitics, -236.9 ps of setup (TNS -42,332 ps) and -102.2 ps of hold.
+
+The run passed 17 checks, among them bench, equiv, coverage, mutants (4 survivors, listed below),
+gate-level simulation, placement, grid, routing, drc (no violation), power (53.7 mW), corners and
+sdc. Its verdict::
+
+    SIGNOFF FAIL pdcp_engine (not signed off): 17 passed; failed: rtl, structure, crossings, macros,
+    ir, lvs, slack, clocks, electrical, constrained, levels, record; open: size
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Check
+     - What it found
+     - Cause and next step
+   * - slack
+     - setup -236.9 ps at SS (965 endpoints), -45.6 ps at TT; hold -102.1 ps at FF (2,887
+       endpoints), -99.0 ps at SS, in both modes
+     - no ECO round yet; the worst setup runs inside the completion reorder, whose flops the
+       placement spread from the band to the rows above the lanes
+   * - electrical
+     - 4,134 pins over the 320 ps slew limit at SS (5,316 at FF): 3,792 scan-enable pins, the
+       inputs of the buffers that drive the fixed AXI bits at up to 4.57 ns, and logic nets; 3
+       pins over their capacitance limit (73.5 fF on a FIFO pointer)
+     - one tie cell of each kind drove every fixed bit (the ECO stage now gives each load its
+       own); the scan_en tree was last repaired before hold repair and legalization
+   * - clocks
+     - clock-pin slew 171 ps at TT against 60 ps on 55 of 25,639 pins; port registers within
+       67.7 ps of the mean (passes); the top's own registers spread over 208 ps
+     - legalization after hold repair moved the balance and split buffers (top-cts-2)
+   * - ir
+     - 4.58% on VDD and 4.71% on VSS against 1%, at the completion reorder register file in the
+       south-east corner
+     - the top grid needs more strength there; not yet analysed
+   * - lvs
+     - 3 shorts, two of them of core clock leaf nets with nets inside the lanes, one with VDD and
+       VSS
+     - the lanes' abstract left the M6 tracks above the last reserved one open along the lanes'
+       north edge, and the top routed clock wire there (the reserved-track check found 8 such
+       shapes); the abstract now closes them
+   * - macros
+     - the lane LEF differs from the one the top's layout was made with, in the obstructions of 9
+       layers
+     - the top was floorplanned on the abstract of lane-route-1 and the views were rewritten from
+       lane-signoff-3; the next top build starts from the current views
+   * - structure, crossings
+     - 46 fixed AXI outputs and 3 unread response inputs not listed; 6,282 crossings with no
+       entry
+     - listed since, with their reasons; ``--only structure,crossings`` then passed both
+       checks on this layout
+   * - constrained
+     - 4 scan inputs of the fabric chains lost their crossing bound to the fabric clock under
+       the functional cut of setup from ``scan_in``
+     - the fabric chains' scan ports must be timed against the fabric clock, or the cut limited
+       to the core clock's flops
+   * - rtl
+     - 11,372 of 25,324 registers' next states differ from the RTL, and 324 RTL registers have
+       no partner, after 56 minutes
+     - the top's synthesis recodes and merges registers, as the lane's did; the lane's setting
+       that keeps every register (lane-route-2) is not yet set for the top
+   * - levels
+     - no lane run has judged the lane GDS that the top merged
+     - the lane's sign-off output must be from the same GDS
+   * - record
+     - no row for the top in ``runs/signoff.csv``
+     - written only by a run with ``--record``, which this one was not
+   * - size (open)
+     - 89,973 cells besides buffers and ties, against 51,000
+     - listed since top-place-2
+
+Survivors of the mutant check, which passed its bar, each needing a better test:
+``pdcp_descriptor_pool.sv:156`` (an ``entry_busy`` clear inverted), ``pdcp_lane_framing.sv:126``
+(the word-index wrap stuck at 0, unreachable from the top, see the coverage exclusions),
+``pdcp_lane.sv:220`` (``phase_run || phase_drain`` stuck at 1) and ``pdcp_sram_sp.sv:66``
+(``!we`` stuck at 1 in the read-pending flag).
+
+Own checks on this layout: the scan shift simulation passes all 64 chains through the reordered
+chains; channels 5.184 um (pass); SLVT 0.63% of 119,550 cells (pass). Trunk wire: 32,472 um on M6
+and M7, but 9,680 um on M2 to M5 outside pin access (M5 4,539 um), so the trunk check fails; the top
+tree's upper nets were held to M6 and M7 in global routing, but the split buffers and the balance
+buffers sit in the rows, and the router reached them through the lower layers. Reserved tracks: no
+wire on the 1,890 reserved M7 tracks, and 8 M6 clock shapes over the lanes off their reserved
+tracks (the abstract fault above).

@@ -9,18 +9,24 @@ expander, descriptor pool, dispatcher, data movers, completion reorder and the f
 each lane, `pdcp_lane`, holds an AES-128 round datapath, a SNOW 3G generator with EIA1, and a
 sequencer that suspends a PDU whose data has not arrived. Both levels are hardened.
 
-![Routed lane](runs/lane-signoff-3.png)
+![Routed top with its four lanes](runs/top-signoff-1.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), what is seen at the ports
 in [doc/interface.rst](doc/interface.rst), and the runs in [runs/index.rst](runs/index.rst).
 
 ## Status
 
-The lane is routed, has its GDS and views, and has had three full sign-off runs; its last run
-passes every check but slew on 16 scan-enable pins, the RTL match and the static IR drop. The top
-is placed at timing and has a first clock tree and global route, but it is not detail-routed. The
+Both levels are routed, streamed to GDS and have had a full sign-off run. The lane's last full run
+(lane-signoff-3) passes every check but slew on 16 scan-enable pins, the RTL match and the static IR
+drop. The lane flow has since been rebuilt to detailed routing with a stronger grid, registers kept
+through synthesis and a scan-enable tree with its own margin (lane-route-2): there the `ir` and
+`rtl` checks pass, and its two ECO rounds and full run are still to come. The top's first full run
+(top-signoff-1) was made on the routed top with no ECO round and passes 17 checks; setup, hold,
+slew, IR drop, three shorts under the lanes' abstract and the RTL match fail, among others. The
 design is **not signed off**. Every open item stands in `signoff/pending` with its figure and cause.
-The RTL is frozen (see below). Of our own checks, the lane's trunk check fails, and those that need the routed top (its trunk and reserved-track reports, skew and flat timing across the hierarchy) fail on the missing database, as they must.
+The RTL is frozen (see below). Of our own checks, the scan shift, four-state, utilization,
+channel and SLVT checks pass; the trunk checks of both levels, the top's reserved-track check and
+the skew across the hierarchy fail.
 
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
 figure names the run record it comes from, in the commit that added that record. Figures before
