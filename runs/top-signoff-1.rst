@@ -95,3 +95,20 @@ tree's upper nets were held to M6 and M7 in global routing, but the split buffer
 buffers sit in the rows, and the router reached them through the lower layers. Reserved tracks: no
 wire on the 1,890 reserved M7 tracks, and 8 M6 clock shapes over the lanes off their reserved
 tracks (the abstract fault above).
+
+Across the hierarchy (``make measure-flat`` on both levels' sign-off netlists and SPEFs, the lanes
+from lane-signoff-3), the core clock reaches the 46,361 register and 13 macro clock pins over 208.0
+ps at SS and 182.7 ps at FF, against 100 ps::
+
+    level         earliest    latest
+    pdcp_engine      551.8     759.8
+    u_lane0          632.9     691.7
+    u_lane1          602.9     661.7
+    u_lane2          594.3     653.1
+    u_lane3          626.2     685.1
+    earliest 551.8 ps at u_control.u_reorder.mac_tag[8]$_DFFE_PP_/CLK
+    latest   759.8 ps at u_control.u_reorder.ctx_tag[3][7]$_DFFE_PP_/CLK
+
+The lanes sit inside the top's spread, as the balance meant them to. The extremes are both flops
+of the completion reorder, whose branches the legalization after hold repair moved (top-cts-2).
+

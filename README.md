@@ -36,26 +36,26 @@ typical-only model are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 943 ps, every mode and corner | +8.4 ps setup at SS, +8.5 ps hold at FF, extracted | lane-signoff-3 |
-| Core and fabric clocks, top | 943 ps and 1250 ps | +0.5 ps and +194.5 ps after placement (ideal clocks); -365 ps at global route on the first tree: **missed** | top-place-2, top-groute-1 |
-| Clock skew across the hierarchy | 100 ps | lane alone 59.3 ps; the top's first tree spreads its registers over 475 ps: **missed** | lane-signoff-3, top-cts-1 |
-| Slew, capacitance, fanout | Liberty's limits | lane: 16 scan-enable pins at up to 331 ps against 320 ps: **missed** | lane-signoff-3 |
+| Core and fabric clocks, top | 943 ps and 1250 ps | routed, no ECO round: setup -236.9 ps at SS, hold -102.1 ps at FF: **missed** | top-signoff-1 |
+| Clock skew across the hierarchy | 100 ps | 208.0 ps at SS, 182.7 ps at FF over every register and macro of the flattened block; the lane alone 59.3 ps: **missed** | top-signoff-1, lane-signoff-3 |
+| Slew, capacitance, fanout | Liberty's limits | lane: 16 scan-enable pins at up to 331 ps against 320 ps; top: 4,134 pins over (no ECO round): **missed** | lane-signoff-3, top-signoff-1 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | bench `+test=workload` |
 | S-boxes per round | 8 to 16 | 16; 8 misses 943 ps by 383 ps in the AES unit | lane-synth-1 |
 | SNOW 3G rate | 1 cycle a 32-bit word | 1.0 within the 200-cycle read latency; 2.05 at 400 ns | bench `+test=workload` |
 | EIA1 rate | 4 cycles a 64-bit block | 4.0 | bench `+test=workload` |
 | Lane size | about 26,000 cells (52,000 allowed) | 38,313 cells at synthesis | lane-signoff-3 |
-| Top size | about 17,000 cells (51,000 allowed) | 96,620 cells: **missed** | top-place-2 |
+| Top size | about 17,000 cells (51,000 allowed) | 96,611 cells at synthesis, 119,550 placed: **missed** | top-signoff-1 |
 | Lane utilization | 53% routed | 52.0% | lane-signoff-3 |
 | Outline | 2:1 | 483.84 x 241.92 um, lanes 98.496 x 172.8 um | runs/index.rst (RTL freeze) |
 | Channels between lanes | at most 12 um | 5.184 um | top-place-2 (floorplan check) |
-| SLVT share | at most 35% | lane 0.2%, top 0.1% (placed) | lane-signoff-3, top-place-2 |
-| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 546 um on M2 to M4 at pin access, 4,963 um on M5 and M6: **missed**; top not detail-routed | lane-signoff-3 |
-| Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top not detail-routed | lane-signoff-3 |
-| Static IR drop | 1% a level, 1.5 mW a SRAM | lane 1.48% VDD, 1.25% VSS, with the SRAMs' Liberty power plus 1.5 mW each: **missed** | lane-signoff-3 |
-| RTL against netlist | proved | equal to the synthesized netlist; against the RTL open (recoded state machine) | lane-signoff-3 |
+| SLVT share | at most 35% | lane 0.2%, top 0.63% of 119,550 cells (routed) | lane-signoff-3, top-signoff-1 |
+| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 546 um on M2 to M4 at pin access, 4,963 um on M5 and M6; top: 9,680 um on M2 to M5, 32,472 um on M6 and M7: **missed** | lane-signoff-3, top-signoff-1 |
+| Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks, 8 M6 shapes over the lanes off their tracks: **missed** | lane-signoff-3, top-signoff-1 |
+| Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD, 0.69% VSS on the rebuilt grid (1.48% and 1.25% before); top 4.58% and 4.71%: **missed** at the top | lane-route-2, lane-signoff-3, top-signoff-1 |
+| RTL against netlist | proved | lane: passes on the placed lane with registers kept through synthesis (open in lane-signoff-3); top: open, its synthesis recodes and merges registers | lane-route-2, top-signoff-1 |
 | Coverage | 90% of lines and branches | top 99.9% and 99.9%, lane 99.8% and 99.9% | coverage-1 |
 | Mutants caught | 85% of 30, 70% of 20 | top 86.7% and 100%, lane 90% and 80% | coverage-1, lane-signoff-3 |
-| Scan shift, four-state reset | every chain, no unknown control output | lane 8 of 8, top 64 of 64 (placed); no unknown output after any reset | CI (`check-scan-*`, `check-xprop-*`) |
+| Scan shift, four-state reset | every chain, no unknown control output | lane 8 of 8, top 64 of 64 on the routed top; no unknown output after any reset | top-signoff-1, CI (`check-scan-*`, `check-xprop-*`) |
 
 ## RTL freeze
 
