@@ -90,15 +90,17 @@ eases a target. Runs that have not been made yet are marked as planned.
      - lane (*lane-signoff-3*): ``make measure-trunk-lane`` finds 546 um of trunk wire on M2 to M4
        at pin access against 4,963 um on M5 and M6, a miss that stays open; ``make
        measure-reserved-lane`` finds none of the 540 reserved M6 tracks used; ``signoff`` DRC passed.
-       The top is not detail-routed yet.
+       Top (*top-signoff-1*): 9,680 um of trunk wire on M2 to M5 against 32,472 um on M6 and M7, a
+       miss; none of the 1,890 reserved M7 tracks used, but 8 M6 shapes over the lanes off their
+       tracks, where the lanes' abstract was open (since closed); ``signoff`` DRC passed.
    * - DR-10
      - The west column stopped above the band at 152 um, but the three stacked macros need about
        176 um with halos, and side by side they are wider than the column.
      - serious
      - The column runs the full height and the band starts east of it, with the bearer-context
        macro at its west end.
-     - floorplan check of the top (``make check-floorplan-top``, passes on *top-place-2*); the
-       ``signoff`` placement check of the top waits for its routed database
+     - floorplan check of the top (``make check-floorplan-top``, passes on *top-place-2*);
+       ``signoff`` placement check of the routed top passes (*top-signoff-1*)
    * - DR-11
      - Every SRAM has its pins on its west edge, and as placed every lane macro faced the lane
        boundary. 1,147 pins would have had to climb over their macros on M6 with one track in five
