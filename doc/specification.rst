@@ -740,7 +740,8 @@ own layout and an abstract that opens only those tracks. The top routes on M1 to
 fourth M7 track across the whole block free for the SoC. M8 and M9 carry power.
 
 The lane grid has M1 and M2 rails, M5 straps (0.12 um, a pair every 2.16 um) and minimum-width M6
-straps on the middle track between two reserved tracks, which are also the lane's supply pins. The
+straps on the middle track between two reserved tracks, three a net in every 5.44 um, which are also
+the lane's supply pins. The
 top grid has its own rails, M5 and M6 straps outside the lanes, minimum-width M7 straps clear of
 the reserved M7 tracks that land on the lanes' M6 pins, and an M8 and M9 mesh with the block's
 supply pins on M9. Because the narrow straps make the drop depend on their number, both grids are
@@ -749,8 +750,12 @@ checked for IR drop at the first placement.
 The static IR drop of 2% a rail is split between the levels, since their drops add, so each level
 may drop 1%. Each SRAM is taken to draw 1.5 mW (6 mW in a lane, 7.5 mW at the top), so the drop
 figures are estimates. The first estimate of the lane (SS, 10% activity, minimum-width M5 straps)
-dropped 2.8%, which led to the present straps (see *lane-place-1: first placement of the lane*).
-The present grid has not yet been estimated on a placed lane, and the top grid not at all.
+dropped 2.8%, which led to the present M5 straps (see *lane-place-1: first placement of the lane*).
+With one M6 strap a net every 5.44 um the routed lane dropped 1.48% (lane-signoff-3), mostly in the
+single M5-M6 vias under the straps near the round-key register files, so the lane now has three,
+and dropped 0.72% on VDD and 0.69% on VSS (lane-route-2). Note that the sign-off analysis adds the
+1.5 mW of each SRAM to its Liberty power. The top grid dropped 4.7% at the completion reorder
+register file in the south-east corner (top-signoff-1), and must be strengthened there.
 
 Placement
 ~~~~~~~~~
