@@ -112,3 +112,15 @@ ps at SS and 182.7 ps at FF, against 100 ps::
 The lanes sit inside the top's spread, as the balance meant them to. The extremes are both flops
 of the completion reorder, whose branches the legalization after hold repair moved (top-cts-2).
 
+Flat timing (``make measure-flat-timing``, both netlists with their SPEFs, each mode and corner)
+agrees with the top's own run where the worst paths lie in the top::
+
+    FAIL func worst setup slack -236.9 ps at slow, ending at u_control.u_reorder.status_tag[0]$_DFFE_PP_/D
+    FAIL func worst hold slack -101.2 ps at slow, ending at u_control.u_parser.count_q[0]$_DFFE_PP_/SI
+    pass func worst setup slack 53.4 ps at fast, ending at u_control.u_reorder.status_tag[0]$_DFFE_PP_/D
+    FAIL func worst hold slack -102.1 ps at fast, ending at u_control.u_reorder.io_status[0][30]$_DFFE_PP_/SI
+    FAIL shift worst hold slack -41.8 ps at slow, ending at u_control.u_reorder.ctx_tag[1][53]$_DFFE_PP_/SI
+    FAIL shift worst hold slack -85.4 ps at fast, ending at u_control.u_reorder.ctx_tag[2][3]$_DFFE_PP_/D
+
+Shift setup passes at both corners (+1,210.9 ps at slow).
+
