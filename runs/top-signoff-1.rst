@@ -124,3 +124,11 @@ agrees with the top's own run where the worst paths lie in the top::
 
 Shift setup passes at both corners (+1,210.9 ps at slow).
 
+An ECO round (commit ``2249121``) was started on this routed database and its own extraction while
+the run went on. Its repair gave every tie load its own tie cell (16 TIEHI, 59 TIELO), mended 515
+slew and 5 capacitance violations with 464 buffers, took setup from -236.9 to -169.1 ps (6
+endpoints left, at the cloned reorder clock gate) and met hold with a 10 ps margin after 6,088 hold
+buffers, all on estimated parasitics for the changed nets. Its detailed routing then started from
+30,789 markers after the first pass and had not finished when the work stopped, so no routed ECO
+database or figure after routing exists.
+
