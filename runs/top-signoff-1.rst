@@ -1,7 +1,7 @@
 top-signoff-1: the routed top and its first full sign-off run
 =============================================================
 
-The top was routed from the global route of top-groute-2 (flow of commit ``2249121`` for the
+The top was routed from the global route of top-groute-2 (flow of commit ``89e4f16`` for the
 stages after it), with no ECO round, and taken through the final stage, extraction and the flow's
 streamer to GDS. The lanes are the views and GDS of lane-signoff-3 (their abstract as the top's
 floorplan read it). Then ``signoff run signoff/pdcp_engine.toml -j 8`` ran every check, in 56
