@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# twice the top's own planned 17,000 cells, since synthesis settings alone move the count by half
-cells = 34000
+# The top's planned size, corrected at trial synthesis from the first estimate of 17,000 cells: its
+# 256-bit fabric crossings and per-lane landing and write buffers hold about 25,000 flops that its
+# five SRAMs cannot take. Trial synthesis gave about 90,000 cells besides buffers and ties.
+cells = 90000
 
 # half of the 2% static drop per rail; each lane's own drop adds to this one
 [limits]
@@ -15,7 +17,7 @@ ir_drop_pct = 1.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# 1.5 mW for each SRAM
+# 1.5 mW for each SRAM, added to its own Liberty power, so each draws at least 1.5 mW
 [power]
 macro_mw = { fakeram7_128x64 = 1.5, fakeram_256x128 = 1.5, fakeram_256x64 = 1.5, fakeregfile_128x64 = 1.5 }
 
@@ -91,3 +93,8 @@ max = 1.0
 [[goal]]
 figure = "bench_eia1_cycles_per_block"
 max = 4.0
+
+# outline fixed at RTL freeze, 483.84 x 241.92 um (2:1), the routed lane's content at 53% utilization, rounded up to the 8.64 um grid
+[[goal]]
+figure = "die_area_um2"
+max = 117051

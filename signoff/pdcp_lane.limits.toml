@@ -15,7 +15,7 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# 1.5 mW for each SRAM
+# 1.5 mW for each SRAM, added to its own Liberty power, so each draws at least 1.5 mW
 [power]
 macro_mw = { fakeregfile_64x64 = 1.5, fakeregfile_128x64 = 1.5, fakeram7_64x256 = 1.5 }
 
@@ -32,3 +32,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze, 98.496 x 172.8 um, the routed lane's content at 53% utilization, rounded up to the 8.64 um grid
+[[goal]]
+figure = "die_area_um2"
+max = 17021
