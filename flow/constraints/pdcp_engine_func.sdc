@@ -52,8 +52,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # on these ports is cut in this mode only, and hold stays checked. Shift mode times both at the
 # shift clock. Without the cut, the top's own chains would be timed at 943 ps from the west edge
 # to flops of either clock, and the lanes' chains to their first flops at the east end of each lane.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+# The cut covers the core clock's flops only. The fabric chains' ends stay bounded as crossings by
+# the maximum delay between the clocks below, like every other path between them.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
 
 # The resets are asynchronous at the pins and meet only the reset synchronizers' first flops.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]

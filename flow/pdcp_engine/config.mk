@@ -8,6 +8,8 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/pdcp_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/pdcp_engine_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth/synth.tcl
+# state codes and register names kept for the check against the RTL
+export SYNTH_KEEP_REGISTERS = 1
 
 export LEVEL_MACROS = fakeram7_128x64 fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(LEVEL_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -33,3 +33,11 @@ for {set index 1} {$index < [llength $lanes]} {incr index} {
   set box [[lindex $lanes $index] getBBox]
   odb::dbBlockage_create [block] $west [$box yMin] $east [$box yMax]
 }
+
+# The strips above and east of the lanes are far from the clock pin and from every unit's pins.
+# The top's logic stays out of them, or its registers there are the tree's latest sinks.
+set core [[block] getCoreArea]
+set first_lane [[lindex $lanes 0] getBBox]
+set last_lane [[lindex $lanes end] getBBox]
+odb::dbBlockage_create [block] [$first_lane xMin] [$first_lane yMax] [$core xMax] [$core yMax]
+odb::dbBlockage_create [block] [$last_lane xMax] [$last_lane yMin] [$core xMax] [$first_lane yMax]

@@ -18,10 +18,12 @@ detailed_placement -max_displacement {1000 200}
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops
 # around them. We take their clock pins off the net here and hang each on the nearest leaf buffer
-# of the register tree once it is built.
+# of the register tree once it is built. A hardened block stays on the net: the tree builder reads
+# its insertion delay from its timing view and delays the register tree or the block's branch so
+# that both meet.
 set macro_clocks {}
 foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -145,48 +147,6 @@ foreach pin $macro_buffers {
   }
 }
 
-# A hardened block clocks its registers its own insertion delay (block_insertion, from the block's
-# routed run) after its clock pin. The pin is fed from the tree net that arrives that much ahead of
-# the middle of our registers, less the pin's own buffer, weighing distance at 0.5 ps a micron.
-foreach inst $clocked_macros {
-  if {[string match fake* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [lindex [lmap pair $macro_clocks {expr {[[[lindex $pair 0] getInst] getName] eq [$inst getName] ? [lindex $pair 0] : [continue]}}] 0]
-  lassign [$pin getAvgXY] found x y
-  estimate_parasitics -placement
-  set target [expr {$middle - $block_insertion - $block_buffer_delay}]
-  set root [lindex [lmap pair $macro_clocks {expr {[lindex $pair 0] eq $pin ? [lindex $pair 1] : [continue]}}] 0]
-  set best ""
-  set best_cost 1e12
-  foreach net [free_running_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
-    set box [[$driver getInst] getBBox]
-    set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / $units}]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net
-      set best_arrival $arrival
-    }
-  }
-  require {$best ne ""} "no tree net for [$inst getName]"
-  set below [expr {double($y - [[$inst getBBox] yMin]) < double([[$inst getBBox] yMax] - $y) ? -3.0 : 3.0}]
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_block_buffer_$macro_index]
-  set buffered [odb::dbNet_create [block] clock_block_net_$macro_index]
-  $buffer setLocation $x [expr {int($y + $below * $units)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $buffered
-  $pin connect $buffered
-  incr macro_index
-  puts "[$inst getName]: clock pin fed from [$best getName] at [format %.0f $best_arrival] ps, target [format %.0f $target] ps"
-}
-
 # A clock net that drives both tree cells and clock sinks (registers, gates, SRAMs, blocks) is split:
 # its sinks move behind a buffer of their own, fed where the net's own buffer is fed, so their arrival
 # hardly moves. Every tree net then drives either buffers alone (trunk) or sinks alone (leaf), which
@@ -211,6 +171,55 @@ proc clock_network {roots} {
   }
   return $nets
 }
+# Tree depth and sink arrivals at the slow corner, for the run record: buffer levels from the
+# clock port to each sink, and the arrival at register, SRAM and block clock pins.
+proc clock_tree_summary {roots} {
+  foreach root $roots {
+    set depths {}
+    set registers {}
+    set frontier [list [list $root 0]]
+    while {[llength $frontier] > 0} {
+      lassign [lindex $frontier 0] net depth
+      set frontier [lrange $frontier 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        set next [output_net $inst]
+        if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+          if {$next ne "NULL"} {
+            lappend frontier [list $next [expr {$depth + 1}]]
+          }
+          continue
+        }
+        set arrival [get_property [get_pins "[$inst getName]/[[$load getMTerm] getName]"] arrival_max_rise]
+        lappend depths $depth
+        if {[$master isBlock] && ![string match fake* [$master getName]]} {
+          puts "clock summary [$root getName]: block pin [$inst getName] depth $depth arrival [format %.1f $arrival] ps"
+        } elseif {[$master isBlock]} {
+          puts "clock summary [$root getName]: SRAM [$inst getName] depth $depth arrival [format %.1f $arrival] ps"
+        } else {
+          lappend registers $arrival
+        }
+      }
+    }
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set registers [lsort -real $registers]
+    set sum 0.0
+    foreach arrival $registers {
+      set sum [expr {$sum + $arrival}]
+    }
+    set depths [lsort -integer $depths]
+    puts [format "clock summary %s: %d registers, depth %d to %d, arrival min %.1f mean %.1f max %.1f ps" \
+      [$root getName] [llength $registers] [lindex $depths 0] [lindex $depths end] \
+      [lindex $registers 0] [expr {$sum / [llength $registers]}] [lindex $registers end]]
+  }
+}
+
 set split_index 0
 foreach net [clock_network $clock_roots] {
   set tree_loads {}
@@ -271,6 +280,9 @@ foreach net [clock_network $clock_roots] {
   incr marked
 }
 puts "clock network nets: $marked"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree_summary $clock_roots
 
 # Where the level asks for it, branches are pulled into a window of clock_balance_width ps.
 if {[info exists clock_balance_width]} {
@@ -283,13 +295,17 @@ if {[info exists scan_reorder] && $scan_reorder} {
   source $::env(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl
 }
 
-# The scan_en tree gets its own repair only once the tree is built: the tree builder sizes its
-# clusters by a fanout limit when the design has one, and the limit that remains would be huge.
-if {[info exists scan_enable_slew_margin]} {
-  estimate_parasitics -placement
-  repair_scan_enable
-  detailed_placement -max_displacement {1000 200}
+# The tree is final here. Its cells are fixed, so that no legalization after this moves a buffer
+# off its loads.
+set fixed 0
+foreach net [clock_network $clock_roots] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+    [$driver getInst] setPlacementStatus FIRM
+    incr fixed
+  }
 }
+puts "clock tree cells fixed: $fixed"
 
 # timing with the built tree; port budgets now count from the mean register arrival
 set_propagated_clock [all_clocks]
@@ -297,13 +313,22 @@ set ::clock_tree_built 1
 read_mode func
 estimate_parasitics -placement
 report_clock_skew
-report_clock_latency -include_internal_latency
+clock_tree_summary $clock_roots
 
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 if {$tree_hold_repair} {
   repair_hold_both_modes $hold_margin -placement
 }
 detailed_placement -max_displacement {1000 200}
+
+# The scan_en tree gets its own repair once hold buffers are in and legal, since the hold
+# buffers on the chains load it. The tree builder sizes its clusters by a fanout limit when the
+# design has one, so this repair comes only after the clock tree is built.
+if {[info exists scan_enable_slew_margin]} {
+  estimate_parasitics -placement
+  repair_scan_enable
+  detailed_placement -max_displacement {1000 200}
+}
 check_placement -verbose
 
 estimate_parasitics -placement

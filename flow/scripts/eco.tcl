@@ -28,13 +28,7 @@ foreach inst [[block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Synthesis leaves one tie cell of each kind, and at the top each drove constant AXI bits across the
-# whole south edge with over 4 ns of slew. Every load gets a tie cell of its own beside it.
-foreach master [lsort -unique [lmap inst [insts_of_master TIE*] {[$inst getMaster] getName}]] {
-  set cell [lindex [get_lib_cells */$master] 0]
-  set port [get_name [lindex [get_lib_pins -of_objects $cell -filter "direction == output"] 0]]
-  repair_tie_fanout -separation 1 [get_name [get_property $cell library]]/$master/$port
-}
+repair_ties
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 repair_scan_enable

@@ -20,6 +20,7 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 # electrical repair and timing repair at the slow corner
+repair_ties
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement -max_displacement {1000 200}
