@@ -1,126 +1,474 @@
 Integration notes
 =================
 
-Suwannee-PDCP is handed to chip integration as one hard block, ``pdcp_engine``, with four copies
-of the hard partition ``pdcp_lane`` inside it. The SoC sees only ``pdcp_engine``. Its ports and
-formats are in *Suwannee-PDCP interface*, and its design in *Suwannee-PDCP block specification*.
-The block is not signed off yet, so any figure below that is not a target comes from the latest
-run record.
+Suwannee-PDCP goes to the chip as one hard block, ``pdcp_engine``, 483.84 x 241.92 um, with four
+copies of the hard partition ``pdcp_lane`` inside it. The chip sees only ``pdcp_engine``. Its ports
+and formats are in *Suwannee-PDCP interface* and its design in *Suwannee-PDCP block
+specification*. The block is not signed off yet. Figures below that are not targets come from the
+run named with them, and figures of the final build stay open until that build exists (see
+`Open items`_).
 
-Hand-off views
---------------
+Instantiation
+-------------
 
-For each level the build gives the routed database and these views, all from one checkout:
+The block has no parameters. Every port is listed below in the order of the RTL.
+
+.. code-block:: systemverilog
+
+   pdcp_engine u_pdcp (
+     .core_clk      (core_clk),
+     .fabric_clk    (fabric_clk),
+     .core_rst_n    (core_rst_n),
+     .fabric_rst_n  (fabric_rst_n),
+     .cmd_valid     (cmd_valid),
+     .cmd_ready     (cmd_ready),
+     .cmd_last      (cmd_last),
+     .cmd_data      (cmd_data),        // [63:0]
+     .m_axi_arid    (m_axi_arid),      // [5:0]
+     .m_axi_araddr  (m_axi_araddr),    // [39:0]
+     .m_axi_arlen   (m_axi_arlen),     // [7:0]
+     .m_axi_arsize  (m_axi_arsize),    // [2:0]
+     .m_axi_arburst (m_axi_arburst),   // [1:0]
+     .m_axi_arcache (m_axi_arcache),   // [3:0]
+     .m_axi_arprot  (m_axi_arprot),    // [2:0]
+     .m_axi_arvalid (m_axi_arvalid),
+     .m_axi_arready (m_axi_arready),
+     .m_axi_rid     (m_axi_rid),       // [5:0]
+     .m_axi_rdata   (m_axi_rdata),     // [255:0]
+     .m_axi_rresp   (m_axi_rresp),     // [1:0]
+     .m_axi_rlast   (m_axi_rlast),
+     .m_axi_rvalid  (m_axi_rvalid),
+     .m_axi_rready  (m_axi_rready),
+     .m_axi_awid    (m_axi_awid),      // [1:0]
+     .m_axi_awaddr  (m_axi_awaddr),    // [39:0]
+     .m_axi_awlen   (m_axi_awlen),     // [7:0]
+     .m_axi_awsize  (m_axi_awsize),    // [2:0]
+     .m_axi_awburst (m_axi_awburst),   // [1:0]
+     .m_axi_awcache (m_axi_awcache),   // [3:0]
+     .m_axi_awprot  (m_axi_awprot),    // [2:0]
+     .m_axi_awvalid (m_axi_awvalid),
+     .m_axi_awready (m_axi_awready),
+     .m_axi_wdata   (m_axi_wdata),     // [255:0]
+     .m_axi_wstrb   (m_axi_wstrb),     // [31:0]
+     .m_axi_wlast   (m_axi_wlast),
+     .m_axi_wvalid  (m_axi_wvalid),
+     .m_axi_wready  (m_axi_wready),
+     .m_axi_bid     (m_axi_bid),       // [1:0]
+     .m_axi_bresp   (m_axi_bresp),     // [1:0]
+     .m_axi_bvalid  (m_axi_bvalid),
+     .m_axi_bready  (m_axi_bready),
+     .cpl_valid     (cpl_valid),
+     .cpl_ready     (cpl_ready),
+     .cpl_data      (cpl_data),        // [63:0]
+     .scan_en       (scan_en),         // 0 in functional mode
+     .test_mode     (test_mode),       // 0 in functional mode
+     .scan_in       (scan_in),         // [63:0]
+     .scan_out      (scan_out)         // [63:0]
+   );
+
+The block is meant to sit in R0 with its south edge facing the L2 data mover, whose pin order that
+edge follows. Its origin should lie on a multiple of 8.64 um, the least common multiple of the row
+height, the site and every routing pitch of the kit, so that the block's rows and tracks, and its
+reserved M7 tracks with them, fall on the chip's own.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other and need no relation at the chip. Every port except
+the clocks, resets and test pins is on ``fabric_clk``. In the ``shift`` mode both clocks run at
+200 MHz (5 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Insertion delay at SS
+     - at TT
+     - at FF
+   * - ``core_clk``
+     - 943 ps
+     - 28 ps, 8 ps
+     - 651.7 ps
+     - 492.4 ps
+     - 402.9 ps
+   * - ``fabric_clk``
+     - 1250 ps
+     - 38 ps, 8 ps
+     - 307.1 ps
+     - 228.9 ps
+     - 185.4 ps
+
+The insertion delay is the mean arrival of the clock at the block's registers after its pin,
+taken midway between early and late arrival, from the sign-off run of the routed top
+(top-signoff-1). It is the same in both modes. Around that mean the core clock reaches the
+registers and macros of the block, lanes included, from 551.8 to 759.8 ps at SS and from 340.1 to
+522.8 ps at FF, which misses the specification's 100 ps (see `Open items`_). The port registers lie
+within 67.7 ps of the mean.
+
+The port budgets below are counted from this mean arrival. They assume that the data mover's
+registers see the same edge as the block's port registers, so the chip's tree must reach each of
+the block's clock pins earlier than the data mover's registers by the insertion delay.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted and released at any time,
+alone or together. Each clock domain has its own synchronizer, so the chip needs no reset
+synchronizer of its own for the block. Inside the block the path from each reset pin to the
+synchronizers' first flops is bounded to 943 ps and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Figure
+     - Value
+   * - Minimum low time of either pin, alone or with the other
+     - 8.5 ns
+   * - Release of the later pin to the first ``cmd_ready``, with nothing owed
+     - at most 8.8 ns
+
+A reset of either domain aborts every command, PDU and completion in both domains, invalidates
+every key slot and bearer context, and resets the lanes. No completion arrives for a command sent
+before the reset, and every key slot and bearer context must be written again afterwards. While
+either domain is in reset, ``cmd_ready`` and ``cpl_valid`` are 0. The two pins differ in what
+happens at the AXI port.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - View
-     - Contents
-   * - GDS
-     - the level's layout, macros and lanes included
-   * - LEF
-     - abstract with the outline, the pins, the supply pins and the routing blockages
-   * - Liberty
-     - timing model at the slow and fast corners, per mode
-   * - netlist
-     - the routed netlist, with the scan chains in it
-   * - SPEF
-     - extracted parasitics of the routed level
-   * - SDC
-     - one file per mode (``func`` and ``shift``)
-   * - pin order
-     - every pin with its edge, layer and position, written by the flow from the level's pin-order
-       file
-   * - reports
-     - clock-trunk wire by layer, and the wire on tracks reserved for another level
+   * - Reset
+     - AXI side and command sender
+   * - ``core_rst_n`` alone
+     - The AXI channel logic keeps running and drains. It finishes any address it has raised and
+       any write burst it has begun (with zero strobes), takes every owed R beat and B response and
+       drops it. ``cmd_ready`` stays 0 until nothing is owed, so the memory side must keep
+       answering and must not be reset with ``core_rst_n``. The sender finishes a packet it had
+       begun, and the block drops the rest of that packet without a completion.
+   * - ``fabric_rst_n``, alone or with ``core_rst_n``
+     - Every owed response is forgotten, AXI outputs go idle, and ``rready`` and ``bready`` may
+       drop. The memory side and the command sender must be reset with ``fabric_rst_n``, and the
+       sender starts a new packet afterwards.
 
-``make views-lane`` builds the lane's abstract and one Liberty model a corner (slow, fast and
-typical) from the routed lane, each in a session with that corner alone, and without the clock
-port's driving cell, which the timing model would otherwise add to every arc. The top's synthesis
-reads port views of the placed lane instead, so that CI needs no routed lane. In the routed lane
-(*lane-signoff-2*) the core clock reaches the registers 245 ps after the lane's ``core_clk`` pin on
-average at the slow corner (146 ps at the fast corner), and the top feeds each lane pin from its tree
-that much earlier. The block outline is 483.84 x 241.92 um, with the lanes at 98.496 x 172.8 um.
+After a reset of ``core_rst_n`` alone with responses owed, the first ``cmd_ready`` comes at the end
+of the drain if that is later than 8.8 ns, so the memory side sets it. In ``test_mode`` each domain
+reset follows the pins directly.
 
-Clocks and budgets
-------------------
+Port budgets
+------------
 
-``core_clk`` (943 ps) and ``fabric_clk`` (1250 ps) are asynchronous to each other and need no
-relation at the SoC. Every port except the clocks, resets and test pins is on ``fabric_clk``.
-The budgets below are the SoC's share of the fabric period, counted from the mean clock arrival at
-the block's port registers. The block's SDC drives every input with ``BUFx4_ASAP7_75t_R`` and loads
-every output with 4 fF, so the SoC must keep to these drives and loads or give us its own.
+The budgets are the chip's share of the fabric period at each port, from the mean clock arrival
+(see `Clocks`_). The block is timed with every input driven by a ``BUFx4_ASAP7_75t_R``, the clocks,
+resets and ``scan_in`` included, and every output loaded with 4 fF, ``scan_out`` included. The chip
+must keep to these drivers and loads or give its own. Hold is checked with no outside delay on
+either side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 55 15 30
 
    * - Ports
      - Direction
-     - SoC share
+     - Chip's share
    * - ``cmd_valid``, ``cmd_last``, ``cmd_data``
      - in
      - 560 ps
-   * - ``cpl_valid``, ``cpl_data``
-     - out
-     - 500 ps
-   * - ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_w*``
-     - out
-     - 625 ps
-   * - ``m_axi_r*``, ``m_axi_b*``
+   * - ``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``, ``m_axi_rvalid``,
+       ``m_axi_bid``, ``m_axi_bresp``, ``m_axi_bvalid``
      - in
      - 500 ps
    * - ``m_axi_arready``, ``m_axi_awready``, ``m_axi_wready``, ``cpl_ready``
      - in
      - 560 ps
+   * - ``cpl_valid``, ``cpl_data``
+     - out
+     - 500 ps
+   * - ``m_axi_ar*`` and ``m_axi_aw*`` outputs, ``m_axi_wdata``, ``m_axi_wstrb``, ``m_axi_wlast``,
+       ``m_axi_wvalid``
+     - out
+     - 625 ps
    * - ``cmd_ready``, ``m_axi_rready``, ``m_axi_bready``
      - out
      - 625 ps
+   * - ``scan_in``
+     - in
+     - 60% of the ``core_clk`` period (565.8 ps, 3 ns in shift)
+   * - ``scan_out``
+     - out
+     - 625 ps
 
-In ``shift`` mode both clocks run at 200 MHz. The core clock's insertion delay inside the block is
-given in its Liberty model. The static IR drop limit of 2% a rail is taken in full inside the block
-(1% in the lanes and 1% at the top), so the SoC grid must budget its own drop on top of it. Each
-SRAM is assumed to draw 1.5 mW.
-
-Reset sequencing
-----------------
-
-Either reset may be asserted and released at any time, alone or with the other, but each must stay
-low for the minimum length in *Suwannee-PDCP block specification* (Reset lengths and release to
-ready). The first ``cmd_ready`` after a release comes within the time given there. After a reset of
-``core_rst_n`` alone, ``cmd_ready`` stays at 0 until every owed read beat and write response has
-come back, so the memory side must keep answering. It must not be reset with ``core_rst_n``.
-
-A reset of ``fabric_rst_n`` forgets every owed response, so the memory side must be reset with it.
-The command sender must be reset with it too, and start a new packet afterwards. After a reset of
-``core_rst_n`` alone, the sender finishes any packet it had begun, and the block drops the rest of
-that packet without a completion. No completion arrives for any command sent before a reset, and
-every key slot and bearer context must be written again.
+The scan ports are timed against ``core_clk`` in both modes. In functional mode no flop takes its
+scan input, so setup is cut between the scan ports and the core clock's flops, and hold is kept. The
+ends of the fabric chains (bit 60 to 63) stay bounded there by the 943 ps between the clocks, like
+every other crossing. The shift mode times every scan port at 5 ns.
 
 Scan
 ----
 
-The block has 64 scan chains on ``scan_in[63:0]`` and ``scan_out[63:0]``, all on the west edge with
-``scan_en`` and ``test_mode``. Bits 31:0 are the lanes' chains (lane *i*, chain *j* on bit
-8 *i* + *j*), and bits 63:32 are the top's own 32, which its 25,000 flops need to keep every
-chain at 1,000 flops or fewer. The scan
-flops are ``SDFH`` cells, so a chain inverts. Shift runs at 200 MHz with ``scan_en`` and
-``test_mode`` at 1. In ``test_mode`` the resets act directly on every domain. In functional mode
-``scan_en`` and ``test_mode`` are held at 0, and ``scan_out`` follows the last register of each
-chain, with no functional meaning.
+The block has 64 scan chains, all on the west edge with ``scan_en`` and ``test_mode``. The scan
+flops are ``SDFH`` cells, each of which inverts, so a chain of an odd number of flops returns its
+data inverted. The lengths below are those of the routed top and its lanes (top-signoff-1, scan
+shift simulation, 64 of 64 chains passing).
 
-Pins and abstracts
-------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 15 15
 
-Every wide interface is on the south edge, west to east: command, AXI read, AXI write and
-completion, each bus LSB first, with ``core_clk``, ``fabric_clk`` and both resets in the middle
-between AXI read and AXI write. This is the pin order of the L2 data mover beside the block. The
-south pins are on M5 and the west pins on M4. The supply pins are the M9 straps of the block's
-mesh (1.6 um wide, VDD and VSS each every 21.6 um).
+   * - ``scan_in``, ``scan_out`` bits
+     - Clock
+     - Flops
+     - Length
+     - Inverts
+   * - 8 *i* + *j*, lane *i* = 0 to 3, *j* = 0 to 6
+     - ``core_clk``
+     - lane *i*, chain *j*
+     - 759
+     - yes
+   * - 8 *i* + 7
+     - ``core_clk``
+     - lane *i*, chain 7
+     - 756
+     - no
+   * - 32 to 58
+     - ``core_clk``
+     - top
+     - 788
+     - no
+   * - 59
+     - ``core_clk``
+     - top
+     - 787
+     - yes
+   * - 60 to 62
+     - ``fabric_clk``
+     - top
+     - 894
+     - no
+   * - 63
+     - ``fabric_clk``
+     - top
+     - 891
+     - yes
 
-The block routes signals on M1 to M7 and uses M8 and M9 for power. The SoC may route over the block
-only on every fourth M7 track, across its whole area. The block's abstract opens exactly those
-tracks. The flow reports every piece of block wire that lies on one of them,
-and there must be none.
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets high, and run ``core_clk`` and
+``fabric_clk`` at up to 200 MHz. The clock gates take ``scan_en`` as their test enable, so every
+gated clock runs. Each chain sits in one clock domain, so no chain needs a lockup latch. A full load
+or unload takes 894 shift cycles, set by the fabric chains. In functional mode ``scan_en`` and
+``test_mode`` are held at 0, and ``scan_out`` follows the last register of each chain with no
+functional meaning.
+
+Supply and power grid
+---------------------
+
+The supply pins are the M9 straps of the block's mesh, 1.6 um wide and running the full height of
+the block. VDD straps are centred at x = 5.4 + 21.6 *k* um (23 pins) and VSS straps at x = 16.2 +
+21.6 *k* um (22 pins), so VSS is 10.8 um east of VDD. The M8 straps below them are horizontal at the
+same pitch. The chip's grid lands on the M9 straps along their length.
+
+Inside the block the top has M1 and M2 rails, M5 and M6 straps outside the lanes, minimum-width M7
+straps clear of the reserved M7 tracks that land on the lanes' M6 supply pins, and the M8 and M9
+mesh. The specification allows a static IR drop of 2% on each rail inside the block, 1% in the lanes
+and 1% at the top, because the two levels' drops add. The chip's grid must budget its own drop on
+top of these 2%. Every SRAM draws at least 1.5 mW in the analysis, because sign-off adds the
+specification's 1.5 mW to each SRAM's own Liberty power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Value
+     - Run
+   * - static drop, top (against 1%)
+     - 4.58% on VDD, 4.71% on VSS (estimate)
+     - top-signoff-1
+   * - static drop, lane (against 1%)
+     - 0.72% on VDD, 0.69% on VSS (estimate)
+     - lane-route-2
+   * - power of the top at the sign-off workload, TT, lanes left out
+     - 53.7 mW, 25.3 mW of it in the SRAMs (estimate)
+     - top-signoff-1
+   * - power of one lane at its own sign-off workload, TT
+     - 37.6 mW (estimate)
+     - lane-signoff-3
+
+Every figure in this table rests on the SRAMs' typical-only power model, so each is an estimate.
+The lanes' timing models carry no power, so the top's figure leaves them out, and no run has
+measured the power of the whole block with its lanes. That figure is open.
+
+Reserved tracks
+---------------
+
+The block routes signals on M1 to M7 and carries power on M8 and M9. The chip may route over the
+block on every fourth M7 track, across the whole block, and on nothing else. M7 runs north to south
+with its tracks at x = 0.016 + 0.064 *n* um, and the reserved tracks are those with *n* a multiple
+of 4, at x = 0.016 + 0.256 *m* um for *m* = 0 to 1,889 (1,890 tracks). The block's abstract opens
+exactly those tracks. In top-signoff-1 no block wire lay on any of the 1,890 reserved tracks.
+
+Pins
+----
+
+Every wide interface is on the south edge, west to east in the pin order of the L2 data mover:
+command, AXI read, AXI write and completion, each bus LSB first, with the clocks and resets in the
+middle between AXI read and AXI write. Scan and test pins are on the west edge, south to north.
+South pins are on M5 and west pins on M4. Each pin is a 0.024 um wide shape that reaches 0.096 um
+into the block from the die edge, centred on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 12 16
+
+   * - Group
+     - Pins, in order
+     - Count
+     - Span (um)
+   * - command
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_last``, ``cmd_data``
+     - 67
+     - x 39.996 to 54.012
+   * - AXI read
+     - the AR channel (``m_axi_arid`` to ``m_axi_arready``), then the R channel (``m_axi_rid`` to
+       ``m_axi_rready``)
+     - 335
+     - x 55.980 to 189.996
+   * - clocks and resets
+     - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
+     - 4
+     - x 192.012 to 195.996
+   * - AXI write
+     - the AW, W and B channels, each in the order of the port list
+     - 361
+     - x 198.012 to 439.980
+   * - completion
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - 66
+     - x 445.020 to 469.980
+   * - scan and test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 130
+     - y 19.980 to 99.996
+
+The flow places the pins from the level's pin-order file (``flow/pdcp_engine/pins.txt``). The
+floorplan check holds the south edge's group order and every bus LSB first on the placed top
+(``make check-floorplan-top``, with its bad input in ``make check-floorplan-top-fails``). The
+tables below give every pin with its layer and the position of its centre. They were written by
+``make pin-order`` from the routed top of top-signoff-1, and ``make pin-order`` rewrites them from
+``build/pdcp_engine/6_final.odb``.
+
+.. include:: pin_order.inc
+
+Views
+-----
+
+The block is handed over as its routed database and the views below, all built from one checkout
+into ``build/pdcp_engine/views/``. The lane's own views, which the top is built on, go to
+``build/pdcp_lane/views/``. The views of the final build do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - View
+     - Contents
+     - Command
+   * - GDS
+     - the level's layout, with the kit's cells and macros merged and, for the block, the lanes'
+       layout
+     - ``make views``
+   * - LEF
+     - abstract with the outline, the signal pins where the routed level has them, the M9 supply
+       pins, and obstructions on M1 to M7 that leave every reserved M7 track open
+     - ``make views``
+   * - Liberty
+     - timing model at the slow, fast and typical corners, each written with that corner alone,
+       with both clocks, their insertion delays and every port's arcs
+     - ``make views``
+   * - netlist
+     - the routed Verilog netlist, with the scan chains in it
+     - ``make views``
+   * - SPEF
+     - extracted parasitics of the routed level
+     - ``make views``
+   * - SDC
+     - one file per mode, ``func`` and ``shift``, as in ``flow/constraints``
+     - ``make views``
+   * - reports
+     - clock-trunk wire by layer, and wire on tracks reserved for another level, each with its
+       figure that must be zero
+     - ``make reports``
+   * - pin order
+     - the tables above, in ``doc/pin_order.inc``
+     - ``make pin-order``
+
+``make views-lane`` and ``make views-top`` build one level's views. The Liberty models are written
+without the clock ports' driving cell, which the timing model would otherwise add to every arc.
+
+Open items
+----------
+
+The block is not signed off. Every item below but the last two stands in ``signoff/pending`` with
+its cause. The top's figures are those of the routed top with no ECO round (top-signoff-1), and an ECO round started on
+it has no routed result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Item
+     - Figure
+     - Run
+   * - setup and hold, top
+     - setup -236.9 ps at SS (965 endpoints), hold -102.1 ps at FF (2,887 endpoints), shift hold
+       -85.4 ps at FF in flat timing
+     - top-signoff-1
+   * - clock arrival across the hierarchy
+     - 208.0 ps at SS and 182.7 ps at FF over every register and macro, against 100 ps
+     - top-signoff-1
+   * - slew and capacitance, top
+     - 4,134 pins over the 320 ps slew limit at SS, 3 over their capacitance limit
+     - top-signoff-1
+   * - clock-pin slew
+     - 171 ps at TT on 55 of 25,639 pins, against 60 ps
+     - top-signoff-1
+   * - static IR drop, top
+     - 4.58% on VDD and 4.71% on VSS against 1% (estimate)
+     - top-signoff-1
+   * - shorts
+     - 3, where the lanes' abstract left M6 tracks open and the top routed clock wire on them
+     - top-signoff-1
+   * - lane abstract
+     - the lane LEF differs from the one the top was built with, in the obstructions of 9 layers
+     - top-signoff-1
+   * - timing of ``scan_in[63:60]``
+     - the fabric chains' scan inputs lost their crossing bound under the functional setup cut,
+       which the constraints now limit to the core clock's flops, not yet run
+     - top-signoff-1
+   * - RTL against netlist, top
+     - 11,372 of 25,324 registers' next states differ and 324 RTL registers have no partner
+     - top-signoff-1
+   * - clock trunk layers, top
+     - 9,680 um of trunk wire on M2 to M5, against 32,472 um on M6 and M7
+     - top-signoff-1
+   * - tracks reserved for the top over the lanes
+     - 8 M6 clock shapes off the lanes' reserved M6 tracks (none on the reserved M7 tracks)
+     - top-signoff-1
+   * - slew, lane
+     - 16 scan-enable pins at up to 331 ps against 320 ps after two ECO rounds, and 51 pins over
+       in the rebuilt lane, which has had no ECO round yet
+     - lane-signoff-3, lane-route-2
+   * - clock trunk layers, lane
+     - 546 um of trunk wire on M2 to M4, against 4,963 um on M5 and M6
+     - lane-signoff-3
+   * - lane GDS in the top
+     - no lane run has judged the lane GDS that the top merged
+     - top-signoff-1
+   * - power of the whole block
+     - not measured
+     -
+   * - final build and its views
+     - do not exist yet
+     -

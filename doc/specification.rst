@@ -610,6 +610,109 @@ exactly 2:1.
      - 8.64 um and 13.82 um
      -
 
+Top size
+""""""""
+
+The top was first estimated at about 17,000 cells, which left out the 256-bit storage of the
+crossings and of the per-lane buffers. Its trial synthesis set the plan at 90,000 cells, and the
+size check allows 1.5 times that (135,000), counting every cell of the top besides buffers, ties,
+SRAMs and lanes. In the last build the top synthesized to 96,611 cells besides its lanes and SRAMs,
+25,639 of them flops, and to 89,973 cells without buffers and ties, just under the plan
+(top-signoff-1). The routed top has 119,550 cells, with what the layout adds (the hold buffers and
+the clock tree among them).
+
+To see where the cells go we synthesized the top's RTL with its hierarchy kept. That run has no
+run record of its own. It used the flow's own synthesis (``flow/synth/synth.tcl`` through OpenROAD-flow-scripts, with the settings of
+``flow/pdcp_engine/config.mk`` as built in top-signoff-1, so without ``SYNTH_KEEP_REGISTERS``),
+with ``-flatten`` dropped so that each unit stays a module, and counted each module with Yosys
+``stat -top pdcp_engine``. Units kept apart cannot share logic or merge registers across their
+ports, so this synthesis comes to 99,478 cells (91,886 without buffers and ties) and 25,719 flops,
+3% and 80 flops more than the flat one. With ``SYNTH_KEEP_REGISTERS`` set, as the top's settings now
+have it, the same synthesis gives 99,196 cells and 25,680 flops.
+
+.. list-table:: Top units, hierarchical synthesis (cells besides SRAMs and lanes)
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Unit
+     - Flops
+     - Cells
+     - Where the flops are
+   * - command ingress
+     - 685
+     - 2,004
+     - command FIFO of 8 words of 65 bits (520), port registers
+   * - completion egress
+     - 607
+     - 1,827
+     - completion FIFO of 8 words of 64 bits (512), port registers
+   * - AXI read
+     - 3,109
+     - 8,900
+     - R FIFO of 8 beats of 265 bits (2,120), AR FIFO of 8 entries of 43 bits (344), the R port
+       and FIFO output registers (about 530)
+   * - AXI write
+     - 3,106
+     - 9,360
+     - W FIFO of 8 beats of 288 bits (2,304), AW FIFO of 8 entries of 39 bits (312), B FIFO (32),
+       the W port registers
+   * - parser
+     - 610
+     - 3,273
+     - two-word buffer, the PDU being resolved, 128 written-context flags, the bearer-context RAM's
+       read word
+   * - key expander
+     - 339
+     - 2,266
+     - round-key state, S-box stages, the key-schedule RAM's read word (128)
+   * - descriptor pool
+     - 805
+     - 4,120
+     - 256 entry-busy flags, word-pair staging on both sides, both RAMs' read words
+   * - dispatcher
+     - 775
+     - 5,210
+     - busy flag and cache entries of the 64 lane contexts (320), directory of the 16 cache
+       entries with their pin counts (160)
+   * - completion reorder
+     - 1,438
+     - 7,268
+     - tag, I/O status and done flags of the 64 lane contexts (896), per-lane done and MAC-I
+       holding registers (about 360)
+   * - gather engine
+     - 1,072
+     - 5,124
+     - per-lane queues of four PDUs, segment, burst and credit state of each lane
+   * - I/O done
+     - 137
+     - 824
+     - read and write error flags of the 64 lane contexts (128)
+   * - read distributor
+     - 6,301
+     - 21,080
+     - per lane a landing buffer of 4 beats with their byte ranges (1,088) and a 16-burst table
+       (304), and the beat and allocation staging in front of the four lanes (285)
+   * - write packer
+     - 6,702
+     - 28,101
+     - per lane a 7-word output queue (504), a two-beat assembly ring with its strobes (576), the
+       cursors of four contexts (180) and the burst and write lists
+   * - reset synchronizers and glue
+     - 33
+     - 121
+     - synchronizer stages, the units' and lanes' reset registers
+   * - total
+     - 25,719
+     - 99,478
+     -
+
+Storage sets the size. The seven dual-clock FIFOs hold 6,242 flops besides their synchronizers,
+the four lanes' read and write buffers 12,644, and the dispatcher, gather engine and completion reorder 3,285, mostly in
+per-context tables. A stored bit costs about 3.9 cells in all (its flop, its enable and select
+logic and its share of the read multiplexer), so the 25,700 flops account for the 99,000 cells.
+The lanes' read and write buffers alone are half of the top, so the band can shrink only if they
+do.
+
 The west column and the band were first derived for the planned top of about 17,000 cells, as
 below. The placed top (*top-place-2*) fills the 60.48 um band nearly completely, and its first
 global route did not converge (*top-groute-1*). Either the top's storage shrinks to fit the band, or
@@ -748,13 +851,15 @@ supply pins on M9. Because the narrow straps make the drop depend on their numbe
 checked for IR drop at the first placement.
 
 The static IR drop of 2% a rail is split between the levels, since their drops add, so each level
-may drop 1%. Each SRAM is taken to draw 1.5 mW (6 mW in a lane, 7.5 mW at the top), so the drop
-figures are estimates. The first estimate of the lane (SS, 10% activity, minimum-width M5 straps)
-dropped 2.8%, which led to the present M5 straps (see *lane-place-1: first placement of the lane*).
-With one M6 strap a net every 5.44 um the routed lane dropped 1.48% (lane-signoff-3), mostly in the
-single M5-M6 vias under the straps near the round-key register files, so the lane now has three,
-and dropped 0.72% on VDD and 0.69% on VSS (lane-route-2). Note that the sign-off analysis adds the
-1.5 mW of each SRAM to its Liberty power. The top grid dropped 4.7% at the completion reorder
+may drop 1%. We budget 1.5 mW a SRAM (6 mW in a lane, 7.5 mW at the top). Sign-off adds this
+1.5 mW to each SRAM's own Liberty power, so every SRAM draws at least 1.5 mW, which is the stricter
+reading. A round-key register file of the lane, for example, draws 7.35 mW in that analysis
+(lane-route-2). The SRAMs' power model is typical only, so the drop figures are estimates. The first
+estimate of the lane (SS, 10% activity, minimum-width M5 straps) dropped 2.8%, which led to the
+present M5 straps (see *lane-place-1: first placement of the lane*). With one M6 strap a net every
+5.44 um the routed lane dropped 1.48% (lane-signoff-3), mostly in the single M5-M6 vias under the
+straps near the round-key register files, so the lane now has three, and dropped 0.72% on VDD and
+0.69% on VSS (lane-route-2). The top grid dropped 4.7% at the completion reorder
 register file in the south-east corner (top-signoff-1), and must be strengthened there.
 
 Placement

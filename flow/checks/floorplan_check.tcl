@@ -72,6 +72,11 @@ foreach inst [[block] getInsts] {
 verdict [expr {$intruders == 0}] "$intruders cells inside a macro keep-out of $target(halo_um) um"
 
 # pin sides
+proc pin_side {term} {
+  global die
+  set box [$term getBBox]
+  return [expr {[$box yMin] == [$die yMin] ? "south" : [$box xMin] == [$die xMin] ? "west" : [$box yMax] == [$die yMax] ? "north" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
+}
 set wrong_side {}
 foreach term [[block] getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
@@ -84,13 +89,82 @@ foreach term [[block] getBTerms] {
       break
     }
   }
-  set box [$term getBBox]
-  set side [expr {[$box yMin] == [$die yMin] ? "south" : [$box xMin] == [$die xMin] ? "west" : [$box yMax] == [$die yMax] ? "north" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
+  set side [pin_side $term]
   if {$side ne $edge} {
     lappend wrong_side "[$term getName]:$side"
   }
 }
 verdict [expr {[llength $wrong_side] == 0}] "pins on their edges ([llength $wrong_side] off: [lrange $wrong_side 0 4])"
+
+# pin order along an edge: each group of ports after the one before it, and every bus LSB first,
+# counted west to east or south to north ("east" or "north" in the target), or the reverse
+if {![info exists target(pin_order)]} {
+  puts "pin order not set at this level"
+  set target(pin_order) {}
+}
+foreach {edge toward groups} $target(pin_order) {
+  set sign [expr {$toward in {east north} ? 1 : -1}]
+  set along {}
+  set ungrouped {}
+  set group_pins [lrepeat [llength $groups] 0]
+  foreach term [[block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND} || [pin_side $term] ne $edge} {
+      continue
+    }
+    set name [$term getName]
+    set group -1
+    for {set index 0} {$index < [llength $groups] && $group < 0} {incr index} {
+      foreach pattern [lindex $groups $index] {
+        if {[string match $pattern $name]} {
+          set group $index
+          break
+        }
+      }
+    }
+    if {$group < 0} {
+      lappend ungrouped $name
+      continue
+    }
+    lset group_pins $group [expr {[lindex $group_pins $group] + 1}]
+    set box [$term getBBox]
+    set centre [expr {$edge in {south north} ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+    lappend along [list [expr {$sign * $centre}] $group $name]
+  }
+  verdict [expr {[llength $ungrouped] == 0 && 0 ni $group_pins}] "$edge pins in the target's groups ($group_pins a group, [llength $ungrouped] in none: [lrange $ungrouped 0 4])"
+
+  set behind {}
+  set reached 0
+  set previous ""
+  foreach pin [lsort -integer -index 0 $along] {
+    lassign $pin position group name
+    if {$group < $reached} {
+      lappend behind "$name after $previous"
+    }
+    set reached [expr {max($reached, $group)}]
+    set previous $name
+  }
+  verdict [expr {[llength $behind] == 0 && [llength $along] > 0}] "$edge pins in group order toward the $toward ([llength $behind] out of order: [lrange $behind 0 2])"
+
+  set buses [dict create]
+  foreach pin $along {
+    lassign $pin position group name
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend buses $bus [list $bit $position]
+    }
+  }
+  set reversed {}
+  dict for {bus bits} $buses {
+    set last ""
+    foreach bit [lsort -integer -index 0 $bits] {
+      if {$last ne "" && [lindex $bit 1] <= $last} {
+        lappend reversed $bus
+        break
+      }
+      set last [lindex $bit 1]
+    }
+  }
+  verdict [expr {[llength $reversed] == 0 && [dict size $buses] > 0}] "$edge buses LSB first toward the $toward ([llength $reversed] of [dict size $buses] not: [lrange $reversed 0 4])"
+}
 
 # scan chains
 set chains 0
