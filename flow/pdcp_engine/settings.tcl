@@ -31,6 +31,11 @@ set max_routing_layer M7
 # rows stop 2.6 um from every macro, so none is left in the 5.184 um channels between lanes
 set macro_halo_x 2.6
 
+# scan_en tree at every repair: fanout limit and slew margin (%). With the default repair alone the
+# routed top had 3,792 scan-enable pins over the 320 ps limit.
+set scan_enable_max_fanout 24
+set scan_enable_slew_margin 35
+
 # hold repair margin (ps) at the fast corner, for the 4 to 6 ps that flat timing adds inside a block
 set hold_margin 10
 
@@ -40,12 +45,11 @@ set trunk_layers M6-M7
 # global routing capacity kept back on every signal layer
 set routing_adjustment 0.25
 
-# The lane's registers are clocked this long after its core_clk pin (mean at the slow corner,
-# routed lane of lane-signoff-3) and spread over about 50 ps around it (59 ps end to end), and the
-# buffer that drives each lane pin takes about this much.
+# The tree builder reads each lane's insertion delay from its timing view. The balance walk below
+# counts a lane as its registers' spread around the pin arrival plus this insertion delay (mean
+# at the slow corner of the routed lane, lane-signoff-3), about 50 ps wide (59 ps end to end).
 set block_insertion 245
 set block_spread 50
-set block_buffer_delay 25
 
 # The tree builder spread the registers' clock over 475 ps (312 to 787 ps), so after it every branch
 # is pulled into a 60 ps window that ends at the 97th percentile of its first arrivals, with each
