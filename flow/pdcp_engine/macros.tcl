@@ -35,9 +35,14 @@ for {set index 1} {$index < [llength $lanes]} {incr index} {
 }
 
 # The strips above and east of the lanes are far from the clock pin and from every unit's pins.
-# The top's logic stays out of them, or its registers there are the tree's latest sinks.
+# The top's logic stays out of them, or its registers there are the tree's latest sinks. The
+# floorplan takes their rows out once the macros' rows are cut, and the placer is kept out too.
 set core [[block] getCoreArea]
 set first_lane [[lindex $lanes 0] getBBox]
 set last_lane [[lindex $lanes end] getBBox]
-odb::dbBlockage_create [block] [$first_lane xMin] [$first_lane yMax] [$core xMax] [$core yMax]
-odb::dbBlockage_create [block] [$last_lane xMax] [$last_lane yMin] [$core xMax] [$first_lane yMax]
+set row_keepouts [list \
+  [list [$first_lane xMin] [$first_lane yMax] [$core xMax] [$core yMax]] \
+  [list [$last_lane xMax] [$last_lane yMin] [$core xMax] [$first_lane yMax]]]
+foreach box $row_keepouts {
+  odb::dbBlockage_create [block] {*}$box
+}

@@ -27,6 +27,30 @@ foreach inst [[block] getInsts] {
 }
 cut_rows -halo_width_x $macro_halo_x -halo_width_y 2.0
 
+# Rows inside a level's keep-out boxes (row_keepouts, in database units) go, and a row that
+# reaches into one from the west ends at its edge.
+if {[info exists row_keepouts]} {
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    foreach keepout $row_keepouts {
+      lassign $keepout west south east north
+      if {[$box yMin] < $south || [$box yMax] > $north || [$box xMax] <= $west || [$box xMin] >= $east} {
+        continue
+      }
+      set site [$row getSite]
+      set name [$row getName]
+      set origin [$row getOrigin]
+      set orient [$row getOrient]
+      set sites [expr {($west - [lindex $origin 0]) / [$site getWidth]}]
+      odb::dbRow_destroy $row
+      if {$sites > 0} {
+        odb::dbRow_create [block] $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+      }
+      break
+    }
+  }
+}
+
 # pins
 source $::env(PROJECT_ROOT)/flow/scripts/pins.tcl
 
