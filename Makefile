@@ -163,7 +163,7 @@ signoff: final-lane views-lane final-top
 	status=0; \
 	$(SIGNOFF) run signoff/$(LANE).toml -j $(THREADS) --out $(BUILD)/signoff/$(LANE) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	for check in measure check-scan-top check-xprop-lane check-xprop-top measure-fails check-scan-fails check-xprop-fails; do \
+	for check in measure check-floorplan-top check-scan-top check-xprop-lane check-xprop-top measure-fails check-floorplan-top-fails check-scan-fails check-xprop-fails; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
