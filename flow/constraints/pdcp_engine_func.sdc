@@ -40,22 +40,54 @@ set_output_delay {*}$fabric -max 625 [get_ports {m_axi_arid* m_axi_araddr* m_axi
 set_output_delay {*}$fabric -max 625 [get_ports {cmd_ready m_axi_rready m_axi_bready}]
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# scan ports are timed against the core clock, with the outputs' fabric budget
+# Each scan port is timed on the clock of the chain behind it, the core clock for the lanes' and
+# most of the top's chains, the fabric clock for the chains of the fabric side's flops. Before the
+# chains are stitched no port has a chain, and all stay on the core clock.
+set fabric_registers [dict create]
+foreach cell [all_registers -clock [get_clocks fabric_clk] -cells] {
+  dict set fabric_registers [get_full_name $cell] 1
+}
+proc fabric_chain_end {port pins} {
+  foreach pin $pins {
+    if {[dict exists $::fabric_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set scan_ports [dict create core_clk {} fabric_clk {}]
+foreach port [get_ports scan_in*] {
+  set clock [expr {[fabric_chain_end $port [get_fanout -from $port -endpoints_only -flat]] ? "fabric_clk" : "core_clk"}]
+  dict lappend scan_ports $clock $port
+}
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max [expr {0.6 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 625 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+foreach {clock arrival period} [list core_clk $core $core_period fabric_clk $fabric $fabric_period] {
+  set inputs [dict get $scan_ports $clock]
+  if {[llength $inputs] > 0} {
+    set_input_delay {*}$arrival -max [expr {0.6 * $period}] $inputs
+    set_input_delay {*}$arrival -min 0 $inputs
+  }
+}
+set scan_ports [dict create core_clk {} fabric_clk {}]
+foreach port [get_ports scan_out*] {
+  set clock [expr {[fabric_chain_end $port [get_fanin -to $port -startpoints_only -flat]] ? "fabric_clk" : "core_clk"}]
+  dict lappend scan_ports $clock $port
+}
+foreach {clock arrival} [list core_clk $core fabric_clk $fabric] {
+  set outputs [dict get $scan_ports $clock]
+  if {[llength $outputs] > 0} {
+    set_output_delay {*}$arrival -max 625 $outputs
+    set_output_delay {*}$arrival -min 0 $outputs
+  }
+}
 
 # With scan_en held at 0 in this mode every flop takes its D input, so no value at scan_in reaches
 # a flop, and scan_out carries a chain's last flop, which the chip reads only in shift mode. Setup
 # on these ports is cut in this mode only, and hold stays checked. Shift mode times both at the
 # shift clock. Without the cut, the top's own chains would be timed at 943 ps from the west edge
 # to flops of either clock, and the lanes' chains to their first flops at the east end of each lane.
-# The cut covers the core clock's flops only. The fabric chains' ends stay bounded as crossings by
-# the maximum delay between the clocks below, like every other path between them.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
-set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # The resets are asynchronous at the pins and meet only the reset synchronizers' first flops.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
