@@ -345,8 +345,10 @@ if {[info exists scan_reorder] && $scan_reorder} {
   source $::env(PROJECT_ROOT)/flow/scripts/scan_reorder.tcl
 }
 
-# The tree is final here. Its cells are fixed, so that no legalization after this moves a buffer
-# off its loads.
+# The tree is final here. It is legalized once more, since the walk's last round places buffers
+# after its own legalization, and its cells are then fixed, so that no legalization after this
+# moves a buffer off its loads.
+detailed_placement -max_displacement {1000 200}
 set fixed 0
 foreach net [clock_network $clock_roots] {
   set driver [$net getFirstOutput]
