@@ -208,6 +208,36 @@ the SRAMs' typical-only model are estimates.
      - 0 (router and deck)
      - 18,509 of cells, 119,550 placed; 17 checks pass, 12 fail
      - :doc:`top-signoff-1`
+   * - top-place-3
+     - pdcp_engine
+     - synthesis keeping registers, placement with the lanes' strips out of the rows
+     - +3.3
+     - 0
+     - -19.7 before the tree
+     - not routed
+     - not routed
+     - 96,281 cells at synthesis
+     - :doc:`top-cts-3`
+   * - top-cts-3
+     - pdcp_engine
+     - tree with the lanes' insertion delay from their view, walk, repair
+     - -323.2 (scan ports), -86 with the new constraints
+     - -1,273
+     - -43.4, after 17,341 hold buffers
+     - not routed
+     - not routed
+     - core registers clocked 514 to 662 ps
+     - :doc:`top-cts-3`
+   * - top-cts-4
+     - pdcp_engine
+     - tree with the lanes fed after it, walk, repair; stopped at check_placement
+     - not written
+     -
+     - 14,544 hold buffers
+     - not routed
+     - not routed
+     - core registers clocked 347 to 699 ps
+     - :doc:`top-cts-3`
 
 RTL freeze
 ----------
