@@ -860,7 +860,15 @@ present M5 straps (see *lane-place-1: first placement of the lane*). With one M6
 5.44 um the routed lane dropped 1.48% (lane-signoff-3), mostly in the single M5-M6 vias under the
 straps near the round-key register files, so the lane now has three, and dropped 0.72% on VDD and
 0.69% on VSS (lane-route-2). The top grid dropped 4.7% at the completion reorder
-register file in the south-east corner (top-signoff-1), and must be strengthened there.
+register file in the south-east corner (top-signoff-1). Its current came down to the register
+file through only 18 vias between M6 and M8, with the M8 straps 21.6 um apart, so most of it ran
+along minimum-width M7 and then up to 160 um along M6. The grid now has an M8 strap over every M6
+strap row, joined to it by via arrays, the VSS M6 straps half a pitch from VDD so that the wide M8
+straps keep their spacing, M5 pairs every 2.7 um (every 0.54 um over the register file and 1.08 um
+over the SRAMs) and short M7 straps over each SRAM on unreserved tracks. The same static analysis
+as sign-off's, run on the cells of the top-signoff-1 layout over the new grid, gives 0.37% on VDD
+and 0.58% on VSS. That is an estimate until a layout built on this grid is judged. The grid takes
+7.8% of the M5 tracks, against 3.5% before.
 
 Placement
 ~~~~~~~~~
