@@ -39,7 +39,7 @@ pdn_SCRIPTS := flow/scripts/pdn.tcl flow/scripts/straps.tcl
 place_SCRIPTS := flow/scripts/place.tcl flow/scripts/padding.tcl flow/scripts/scan_stitch.tcl
 cts_SCRIPTS := flow/scripts/cts.tcl flow/scripts/padding.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_enable.tcl
 groute_SCRIPTS := flow/scripts/groute.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
-route_SCRIPTS := flow/scripts/route.tcl
+route_SCRIPTS := flow/scripts/route.tcl flow/scripts/trunk_guides.tcl
 eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
 finish_SCRIPTS := flow/scripts/finish.tcl
 $(foreach step,floorplan pdn place cts groute route eco finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))

@@ -43,3 +43,7 @@ set tree_hold_repair 1
 
 # double spacing on the tree's root nets, as the tree builder gives it
 set trunk_double_spacing 1
+
+# Trunk guides rewritten before detailed routing: pin stacks on the tree cells' own footprints and
+# everything else on the trunk layers, a gcell wider, so that the router keeps the trunk on M5 and M6
+set trunk_guides 1

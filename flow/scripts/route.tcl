@@ -10,6 +10,11 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
+
+# trunk guides held to the trunk layers and the tree cells, where the level asks for it
+if {[info exists trunk_guides] && $trunk_guides} {
+  source $::env(PROJECT_ROOT)/flow/scripts/trunk_guides.tcl
+}
 detailed_route -output_drc $::env(LEVEL_BUILD)/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(LEVEL_BUILD)/reports/5_route_antenna.rpt
 save_stage 5_route
