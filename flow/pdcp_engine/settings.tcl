@@ -50,8 +50,6 @@ set routing_adjustment 0.25
 # at the slow corner of the routed lane, lane-signoff-3), about 50 ps wide (59 ps end to end).
 set block_insertion 245
 set block_spread 50
-# buffer that drives a lane pin fed after the tree
-set block_buffer_delay 25
 
 # The tree builder spread the registers' clock over 475 ps (312 to 787 ps), so after it every branch
 # is pulled into a 60 ps window that ends at the 97th percentile of its first arrivals, with each

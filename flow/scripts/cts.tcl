@@ -18,16 +18,12 @@ detailed_placement -max_displacement {1000 200}
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops
 # around them. We take their clock pins off the net here and hang each on the nearest leaf buffer
-# of the register tree once it is built. A hardened block stays on the net, and the tree builder
-# reads its insertion delay from its timing view, unless the level sets block_clock_after_tree: its
-# pin is then fed after the tree is built, from the tree net that arrives its insertion delay early.
-set block_after_tree [expr {[info exists block_clock_after_tree] && $block_clock_after_tree}]
+# of the register tree once it is built. A hardened block stays on the net: the tree builder reads
+# its insertion delay from its timing view and delays the register tree or the block's branch so
+# that both meet.
 set macro_clocks {}
 foreach inst [[block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {![string match fake* [[$inst getMaster] getName]] && !$block_after_tree} {
+  if {![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -43,11 +39,8 @@ foreach inst [[block] getInsts] {
 puts "clock pins taken off for the tree: [llength $macro_clocks]"
 
 set clock_buffers [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
-# With blocks fed after the tree, the tree builder has no insertion delay to balance. Its latency
-# balancer would otherwise still put delay chains at the roots of the register and gate trees.
-set tree_options [expr {$block_after_tree ? "-no_insertion_delay" : ""}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets {*}$tree_options
+  -repair_clock_nets
 
 # Nets of the free-running trees: from each clock port through buffers and inverters, not gates
 proc output_net {inst} {
@@ -152,49 +145,6 @@ foreach pin $macro_buffers {
     $buffer_input connect [$parent_input getNet]
     puts "$name: SRAM clock at [format %.0f $arrival] ps against [format %.0f $middle], now fed from [[$parent_input getNet] getName]"
   }
-}
-
-# A hardened block fed after the tree clocks its registers its insertion delay (block_insertion,
-# from the block's routed run) after its clock pin. The pin is fed from the tree net that arrives
-# that much ahead of the middle of our registers, less the pin's own buffer, weighing distance at
-# 0.5 ps a micron.
-foreach inst $clocked_macros {
-  if {[string match fake* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set pin [lindex [lmap pair $macro_clocks {expr {[[[lindex $pair 0] getInst] getName] eq [$inst getName] ? [lindex $pair 0] : [continue]}}] 0]
-  lassign [$pin getAvgXY] found x y
-  estimate_parasitics -placement
-  set target [expr {$middle - $block_insertion - $block_buffer_delay}]
-  set root [lindex [lmap pair $macro_clocks {expr {[lindex $pair 0] eq $pin ? [lindex $pair 1] : [continue]}}] 0]
-  set best ""
-  set best_cost 1e12
-  foreach net [free_running_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
-    set box [[$driver getInst] getBBox]
-    set distance [expr {double(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / $units}]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net
-      set best_arrival $arrival
-    }
-  }
-  require {$best ne ""} "no tree net for [$inst getName]"
-  set below [expr {double($y - [[$inst getBBox] yMin]) < double([[$inst getBBox] yMax] - $y) ? -3.0 : 3.0}]
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_block_buffer_$macro_index]
-  set buffered [odb::dbNet_create [block] clock_block_net_$macro_index]
-  $buffer setLocation $x [expr {int($y + $below * $units)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $buffered
-  $pin connect $buffered
-  incr macro_index
-  puts "[$inst getName]: clock pin fed from [$best getName] at [format %.0f $best_arrival] ps, target [format %.0f $target] ps"
 }
 
 # A clock net that drives both tree cells and clock sinks (registers, gates, SRAMs, blocks) is split:
