@@ -238,6 +238,26 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - core registers clocked 347 to 699 ps
      - :doc:`top-cts-3`
+   * - top-cts-5
+     - pdcp_engine
+     - tree with the clock gates moved to the leaf level, repair
+     -
+     -
+     - 16,875 hold buffers
+     - not routed
+     - not routed
+     - core registers clocked 346 to 617 ps
+     - :doc:`top-cts-3`
+   * - top-cts-6
+     - pdcp_engine
+     - tree with the clock gates moved to their target arrival, repair
+     - -33.4
+     - -33
+     - -214.1, after 16,451 hold buffers
+     - not routed
+     - not routed
+     - core registers clocked 342 to 623 ps
+     - :doc:`top-cts-3`
 
 RTL freeze
 ----------

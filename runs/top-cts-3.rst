@@ -105,6 +105,48 @@ fabric chains' scan inputs, which the constraints at that commit bounded as cros
 core clock's input budget. The constraints now time each scan port on the clock of its chain
 (found by query); read again with them, the same database gives -86 ps worst setup.
 
+Two more clock stages
+---------------------
+
+Two further trials ran from the same placed database with the lanes fed after the tree and no
+balance walk, at 6 threads, from a working copy of the clock stage that was not committed (the
+options were dropped again afterwards, since neither helped). In top-cts-5 every clock gate was
+moved after the tree onto the net that feeds the nearest free leaf buffer. In top-cts-6 every gate
+was moved onto the tree net that arrives early by the gate's own delay and the mean depth of the
+tree below it, in two rounds. Arrivals at the core registers' clock pins, slow corner, placement
+parasitics, split by whether a clock gate lies on the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - free registers, 1st / 50th / 99th percentile
+     - gated registers, 1st / 50th / 99th percentile
+     - hold buffers (func and shift)
+   * - top-cts-3
+     - 615 / 640 / 656 ps
+     - 606 / 630 / 657 ps
+     - 17,341
+   * - top-cts-5
+     - 366 / 409 / 530 ps
+     - 421 / 479 / 612 ps
+     - 16,875
+   * - top-cts-6
+     - 360 / 396 / 568 ps
+     - 461 / 493 / 616 ps
+     - 16,451
+
+A gate of 288 FIFO flops (a 256-bit write-data word and its strobes) has four buffer levels of its
+own below it, about 125 ps, so its flops come late wherever the gate is fed. Moving the gates to
+an earlier net did not bring them forward, because the nets that arrive early enough run far from
+most gates. top-cts-3 holds the slow corner's arrivals within 50 ps (1st to 99th percentile) and
+still needs as many hold buffers as the others: with 630 ps of latency, the 5% derates leave about
+30 ps on each side of a path whose branches part near the root, and most of the endpoints that
+fail hold are scan links and short paths between such branches. The hold storm follows the
+latency, and the tree builder's latency here is set by the block's shape: the far corner of the
+west column is 480 um of wire from the clock pin, and the tree builder's H-tree spans the lanes,
+where it may place no buffer.
+
 What follows
 ------------
 
@@ -113,11 +155,11 @@ The latency comes from distance and from the gates: the far corner of the west c
 the free branches do not have. Two changes are planned for the next clock stage, to be judged
 again at this stage before routing:
 
-- the clock gates at the tree's leaf level, each driving its registers directly, and the free
-  registers behind a buffer of the same strength at that level, so that both kinds of branch have
-  the same stages at every corner;
-- the balance walk limited to the leaf level, with its delays made of the same buffer as the
-  leaves, or left out where the tree builder's spread is already within the window.
+- a trunk of our own for the core clock, placed by script: a spine of large buffers along the band
+  and one up the west column, with taps every 60 um or so, each tap driving a tree that the tree
+  builder builds for the registers of its region alone (``clock_tree_synthesis -clk_nets`` with the
+  tap nets), so that branches part close to their registers and the latency falls towards 300 ps;
+- the large clock gates split, so that none has more than one buffer level below it.
 
 Not run on these databases: global or detailed routing, extraction, sign-off, the flat skew and
 timing checks. The grid of this placement is the earlier one; the strengthened top grid (committed
