@@ -820,7 +820,8 @@ where no track is reserved. Vias and landing shapes inside the footprint of the 
 reach count as pin access, and every other piece of trunk wire counts against the layer rule.
 
 The top trunk runs along the band on M6 and M7 to each lane's ``core_clk`` pin and to the top's
-own clusters, balanced against the lane's insertion delay. The lane's
+own clusters. The tree builder reads each lane's insertion delay from the lane's timing view (its
+``max_clock_tree_path`` arcs) and balances the lane pins against the top's registers. The lane's
 ``core_clk`` pin is an M5 shape near the middle of its south edge, under a reserved M6 track, so the
 top lands its trunk on it with a via stack and no wire below M6. Flops and clock buffers are LVT.
 
@@ -833,7 +834,15 @@ A lane counts as two sinks, 220 and 270 ps after its pin arrival (its registers'
 245 ps, give or take 25 ps), so its registers fall inside the window too. In the fabric tree, whose branches are few
 and high, feeding a branch from higher up slowed its siblings more than it gained, so that tree
 gets delay buffers only. The SRAM clock pins hang on the register tree, each behind a buffer of its
-own fed where the nearest leaf buffer is fed.
+own fed where the nearest leaf buffer is fed. Once the tree is built it is legalized and its cells
+are fixed, so that hold repair and the scan_en repair after it place their cells around the tree
+and never move a tree buffer off its loads.
+
+The top's logic is kept out of the strips above and east of the lanes (the rows there are
+removed), because its registers there were the tree's latest sinks. Even so the tree of the top
+reaches its registers after about 500 to 650 ps, and with 5% derates on that latency about 16,000
+hold buffers go in at the clock stage (*top-cts-3*). A trunk placed by script along the band and up
+the west column, with a tree of its own for each region, is the planned remedy.
 
 Reserved tracks and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
