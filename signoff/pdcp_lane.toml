@@ -70,6 +70,13 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the lane keeps the test_mode pin of the partition's port list, but has no reset synchronizer or other logic that test mode changes, so nothing inside reads it"
 
+# The lane's unit bench, driven at its pins, for what the top never sends it
+[[extra_bench]]
+top = "tb_pdcp_lane"
+files = ["tests/unit/lane/lane_ref_pkg.sv", "tests/unit/lane/tb_pdcp_lane.sv"]
+defines = ["PINS_ONLY"]
+plusargs = ["+only=published", "+only=random", "+only=throughput", "+only=reset", "+only=limits", "+only=subkey"]
+
 [[coverage.exclude]]
 module = "pdcp_seq_control"
 text = ["default: begin"]

@@ -218,7 +218,7 @@ module pdcp_engine_tb;
   endfunction
 
   function automatic void note(string message);
-    $display("%0t ns [%s] %s", $realtime / 1ns, test_name, message);
+    $display("%0.1f ns [%s] %s", $realtime / 1ns, test_name, message);
   endfunction
 
   function automatic int pick(int low, int high);
@@ -259,7 +259,7 @@ module pdcp_engine_tb;
     end
     finishing = 1'b1;
     if (scoreboard.errors == 0) begin
-      $display("%0t ns [%s] completions %0d, PDUs %0d, read beats %0d, write beats %0d (%0d before their address)",
+      $display("%0.1f ns [%s] completions %0d, PDUs %0d, read beats %0d, write beats %0d (%0d before their address)",
                $realtime / 1ns, test_name, scoreboard.completions, scoreboard.pdu_completions,
                memory.read_beats, memory.write_beats, memory.early_write_beats);
       $display("BENCH PASS");
@@ -268,7 +268,7 @@ module pdcp_engine_tb;
         note($sformatf("rready low in %0d and bready low in %0d cycles with a beat waiting",
                        memory.rready_low_cycles, memory.bready_low_cycles));
       end
-      $display("%0t ns [%s] %0d errors", $realtime / 1ns, test_name, scoreboard.errors);
+      $display("%0.1f ns [%s] %0d errors", $realtime / 1ns, test_name, scoreboard.errors);
       $display("BENCH FAIL");
       $error("bench run %s failed with %0d errors", test_name, scoreboard.errors);
     end
@@ -1444,7 +1444,7 @@ module pdcp_engine_tb;
 
   // Back-pressure: completions held past 128 PDUs and then taken one at a time, one PDU at a
   // time over every tag, long stalls on every channel, a command stream without gaps into a
-  // draining queue, and a full descriptor pool
+  // draining queue, and a full descriptor pool, held on AR and then wrapped onto an entry in use
   task automatic test_stalls();
     int indices[$];
     int taken;
@@ -1538,6 +1538,7 @@ module pdcp_engine_tb;
     end
     wait_quiet(150000.0, "streamed commands");
     pool_stall();
+    pool_wrap();
   endtask
 
   // With AR held, PDUs of up to eight segments fill the 256 pool entries long before 128 tags
@@ -1560,6 +1561,122 @@ module pdcp_engine_tb;
                      taken, sent));
     end
     wait_quiet(100000.0, "descriptor pool stall");
+  endtask
+
+  // The pool writer must wait on an entry in use even after the dispatcher has read the header
+  // that it holds. After a reset the ring starts at entry 0. 63 PDUs without keys take entries 0
+  // to 126 and finish, and 8 PDUs on 15 key slots take entries 127 to 142 and pin all sixteen
+  // round-key entries on delayed write responses. The next PDU, on a sixteenth slot, has its header
+  // in entry 143 and finds no lane that can take its key. 50 PDUs of five entries fill the ring up
+  // to entry 141, and the one after them takes entry 142 and stalls the stream at its segment word,
+  // which needs entry 143. From that word on the port takes 11 words: 8 into the crossing, one
+  // into the register in front of the parser and two into its buffer.
+  task automatic pool_wrap();
+    pdcp_packet holders[$];
+    pdcp_packet oldest;
+    pdcp_packet packet;
+    int per_lane[4];
+    int responses;
+    int quiet;
+    int base;
+    int ahead;
+    int taken;
+    int stable;
+    realtime start;
+    int response_min = memory.response_min_ns;
+    int response_max = memory.response_max_ns;
+    note("descriptor pool wrapped onto an entry still in use");
+    pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
+    wait_ready_after_reset();
+    memory_profile(10, 60, 100, 0);
+    for (int slot = 0; slot < 16; slot++) begin
+      send(key_load(slot, random_key()));
+    end
+    send(bearer_write(3, 5'd3, 1'b0, 2'd0, 2'd0, 0, 0, 0));
+    for (int i = 0; i < 7; i++) begin
+      send(bearer_write(80 + i, 5'(i), 1'b0, 2'd2, 2'd2, 2 * i, 2 * i + 1, 0));
+    end
+    send(bearer_write(87, 5'd7, 1'b0, 2'd2, 2'd2, 14, 0, 0));
+    send(bearer_write(4, 5'd4, 1'b1, 2'd2, 2'd2, 15, 15, 1));
+    for (int i = 0; i < 63; i++) begin
+      send(random_pdu(3, pick(16, 64), i < 62 ? 1 : 3, 0));
+    end
+    wait_quiet(40000.0, "PDUs ahead of the pool wrap");
+
+    // two holders a lane, gathered, so their entries are free again
+    memory.response_min_ns = 20000;
+    memory.response_max_ns = 20000;
+    responses = memory.write_responses;
+    for (int i = 0; i < 8; i++) begin
+      holders.push_back(random_pdu(80 + i, 48, 1, 0));
+      send(holders[$]);
+    end
+    start = now_ns();
+    quiet = 0;
+    while (quiet < 100) begin
+      quiet = memory.owed_reads() == 0 && !driver.busy() ? quiet + 1 : 0;
+      foreach (holders[i]) begin
+        if (scoreboard.pdu_read_id[holders[i].id] < 0) begin
+          quiet = 0;
+        end
+      end
+      if (now_ns() - start > 10000.0) begin
+        fail("the PDUs that pin the round-key entries were not all gathered");
+        break;
+      end
+      wait_fabric(1);
+    end
+    foreach (per_lane[l]) begin
+      per_lane[l] = 0;
+    end
+    foreach (holders[i]) begin
+      if (scoreboard.pdu_read_id[holders[i].id] >= 0) begin
+        per_lane[scoreboard.pdu_read_id[holders[i].id] / 16]++;
+      end
+    end
+    foreach (per_lane[l]) begin
+      if (per_lane[l] != 2) begin
+        fail($sformatf("lane %0d took %0d of the eight PDUs that pin the round-key entries", l, per_lane[l]));
+      end
+    end
+
+    // words ahead of the one that needs entry 143
+    base = driver.words_sent;
+    oldest = random_pdu(4, 2000, 8, 0);
+    oldest.label = {oldest.label, ", header in pool entry 143"};
+    send(oldest);
+    ahead = oldest.words.size();
+    for (int i = 0; i < 50; i++) begin
+      packet = random_pdu(4, pick(40, 200), 8, 0);
+      ahead += packet.words.size();
+      send(packet);
+    end
+    send(random_pdu(4, pick(8, 64), 1, 0));
+    ahead += 2;
+    for (int i = 0; i < 3; i++) begin
+      send(random_pdu(4, pick(40, 200), 8, 0));
+    end
+
+    stable = 0;
+    taken = driver.words_sent;
+    while (stable < 800 && memory.write_responses == responses) begin
+      wait_fabric(1);
+      stable = driver.words_sent == taken ? stable + 1 : 0;
+      taken = driver.words_sent;
+    end
+    if (stable < 800) begin
+      fail("the command stream did not stall on the full descriptor pool");
+    end else if (scoreboard.pdu_read_id[oldest.id] >= 0) begin
+      fail($sformatf("%s was dispatched while every round-key entry was pinned", oldest.label));
+    end else if (taken - base - ahead != 11) begin
+      fail($sformatf("%0d words taken from the one that needs pool entry 143, which is still in use; expected 11",
+                     taken - base - ahead));
+    end
+    note($sformatf("stream stalled on pool entry 143 with %0d words taken from the one that needs it",
+                   taken - base - ahead));
+    memory.response_min_ns = response_min;
+    memory.response_max_ns = response_max;
+    wait_quiet(100000.0, "descriptor pool wrapped onto an entry still in use");
   endtask
 
   task automatic run_test(string name);

@@ -72,9 +72,9 @@ module pdcp_scoreboard;
 
   function automatic void fail(string source, string message);
     errors++;
-    $display("%0t ns ERROR [%s] %s: %s", $realtime / 1ns, test_name, source, message);
+    $display("%0.1f ns ERROR [%s] %s: %s", $realtime / 1ns, test_name, source, message);
     if (errors >= ERROR_LIMIT) begin
-      $display("%0t ns ERROR [%s] too many errors, stopping", $realtime / 1ns, test_name);
+      $display("%0.1f ns ERROR [%s] too many errors, stopping", $realtime / 1ns, test_name);
       pdcp_engine_tb.finish_run();
     end
   endfunction

@@ -124,6 +124,7 @@ module tb_pdcp_lane;
     bit          published_mac_valid;
     bit [31:0]   published_mac;
     bit          measure;
+    int          compared_bytes = -1;
   endclass
 
   int          errors = 0;
@@ -335,6 +336,9 @@ module tb_pdcp_lane;
       fail($sformatf("%s: %0d bytes out, expected %0d", p.name, received[p.ctx].size(), p.expected.size()));
     end else begin
       foreach (p.expected[i]) begin
+        if (p.compared_bytes >= 0 && i >= p.compared_bytes) begin
+          break;
+        end
         if (received[p.ctx][i] != p.expected[i]) begin
           fail($sformatf("%s: byte %0d is %02h, expected %02h", p.name, i, received[p.ctx][i], p.expected[i]));
           break;
@@ -355,7 +359,8 @@ module tb_pdcp_lane;
     end
   endtask
 
-  // coverage of the suspension and subkey paths, probed inside the lane
+  // Coverage of the suspension and subkey paths, probed inside the lane. Define PINS_ONLY to leave
+  // the probes out when the lane is a netlist, as in the sign-off mutant runs.
   int saves [3][4];
   int restores = 0;
   int saves_mid_cmac_block = 0;
@@ -368,6 +373,7 @@ module tb_pdcp_lane;
   int tail_fetches = 0;
   int cancelled_subkeys = 0;
 
+`ifndef PINS_ONLY
   always @(posedge clk) begin
     if (rst_n) begin
       if (dut.u_sequencer.state_write && dut.u_sequencer.save_last) begin
@@ -405,10 +411,15 @@ module tb_pdcp_lane;
       end
     end
   end
+`endif
 
   task automatic report_coverage(bit enforce);
     int total_saves = 0;
     string line = "saves by cipher/integrity:";
+`ifdef PINS_ONLY
+    $display("internal path counts left out (PINS_ONLY)");
+    return;
+`endif
     for (int c = 0; c < 3; c++) begin
       for (int i = 0; i < 4; i++) begin
         line = {line, $sformatf(" %0d/%0d=%0d", c, i, saves[c][i])};
@@ -819,6 +830,80 @@ module tb_pdcp_lane;
     run_schedule("refill during derivation", 200000);
   endtask
 
+  // PDUs at the 14-bit length limit, and input that runs past it. A PDU of 16,383 bytes takes
+  // word indices up to 2,047 and must end with status 0. One of 16,384 + k bytes against a
+  // wo_length of k brings the 11-bit word index back to k / 8, so only the wrap flag, which is
+  // saved and restored with the position, can give it status 3. Its bytes are compared only up
+  // to the wrap, because the lane then takes word 2,048 for word 0 again (header bypass, CTR block
+  // on a resume), and the ciphertext of a PDU with status 3 is not defined.
+  task automatic run_length_limits();
+    int pairs [4][2] = '{'{2, 2}, '{1, 1}, '{0, 2}, '{2, 1}};
+    burst_max = 6;
+    in_gap_percent = 5;
+    credit_delay_max = 4;
+    foreach (pairs[i]) begin
+      Pdu p;
+      int extra = 8 * $urandom_range(12, 1) - $urandom_range(7);
+      schedule.push_back(make_pdu($sformatf("longest PDU %0d/%0d", pairs[i][0], pairs[i][1]), pairs[i][0],
+                                  pairs[i][1], 16383, $urandom_range(3), i % 2 == 0 ? 0 : 2));
+      p = make_pdu($sformatf("%0d bytes against a length of %0d, %0d/%0d", 16384 + extra, extra,
+                             pairs[i][0], pairs[i][1]), pairs[i][0], pairs[i][1], 16384 + extra,
+                   $urandom_range(3), 0);
+      p.length = extra;
+      p.compared_bytes = 16384;
+      schedule.push_back(p);
+      for (int k = 0; k < 12; k++) begin
+        schedule.push_back(make_pdu($sformatf("beside the long PDUs %0d.%0d", i, k), $urandom_range(2),
+                                    $urandom_range(3), $urandom_range(200, 1), 0, 1));
+      end
+    end
+    run_schedule("length limits", 600000);
+  endtask
+
+  // rows 0 to 10 of a key behind its invalidate, one a cycle, while the traffic driver is off
+  task automatic fill_at_full_rate(int entry, bit [127:0] key);
+    bit [127:0] rows [11];
+    aes_expand(key, rows);
+    @(negedge clk);
+    drive_idle();
+    rk_inval = 1'b1;
+    rk_entry = 2'(entry);
+    for (int r = 0; r < 11; r++) begin
+      @(negedge clk);
+      drive_idle();
+      rk_valid = 1'b1;
+      rk_entry = 2'(entry);
+      rk_row   = 4'(r);
+      rk_data  = rows[r];
+    end
+    @(negedge clk);
+    drive_idle();
+    entry_key[entry] = key;
+  endtask
+
+  // A refill of an entry whose subkey is still being derived must cancel that derivation, so an
+  // EIA2 PDU sent right behind the refill gets the new key's K1. The gap sweeps the refill over
+  // the whole derivation, from the cycle it starts to after it ends.
+  task automatic run_subkey_cancel();
+    burst_max = 0;
+    in_gap_percent = 0;
+    credit_delay_max = 2;
+    for (int gap = 0; gap < 36; gap++) begin
+      int entry = gap % 4;
+      Pdu p;
+      traffic_on = 1'b0;
+      fill_at_full_rate(entry, random_key());
+      repeat (gap) @(negedge clk);
+      fill_at_full_rate(entry, random_key());
+      p = make_pdu($sformatf("EIA2 behind a refill %0d cycles after the fill", gap), $urandom_range(2), 2,
+                   $urandom_range(64, 16), $urandom_range(3), 0);
+      p.integ_entry = entry;
+      schedule.push_back(p);
+      traffic_on = 1'b1;
+      run_schedule(p.name, 5000);
+    end
+  endtask
+
   // one long PDU of whole words at full input rate, timed at the out pins in cycles per word
   task automatic measure(string title, int cipher, int integ, output real cycles_per_word);
     Pdu p;
@@ -860,7 +945,9 @@ module tb_pdcp_lane;
     check_figure("eia1_cycles_per_block", per_word, 4.0);
     measure("EEA1 and EIA1", 1, 1, per_word);
     check_figure("eea1_eia1_cycles_per_block", per_word, 4.0);
+`ifndef PINS_ONLY
     $display("FIGURE sboxes_per_round %0d", dut.SBOXES_PER_ROUND);
+`endif
   endtask
 
   initial begin
@@ -885,6 +972,14 @@ module tb_pdcp_lane;
       run_backpressure();
       run_length_mismatch();
       run_key_refresh();
+    end
+    if (only == "" || only == "limits") begin
+      load_all_keys();
+      run_length_limits();
+    end
+    if (only == "" || only == "subkey") begin
+      load_all_keys();
+      run_subkey_cancel();
     end
     if (only == "" || only == "throughput") begin
       load_all_keys();
