@@ -61,7 +61,16 @@ proc repair_hold_both_modes {margin parasitics} {
 # Synthesis leaves one tie cell of each kind, and at the top each drove constant AXI bits across the
 # whole south edge with over 4 ns of slew. Every load gets a tie cell of its own beside it.
 proc repair_ties {} {
-  foreach master [lsort -unique [lmap inst [insts_of_master TIE*] {[$inst getMaster] getName}]] {
+  set shared {}
+  foreach inst [insts_of_master TIE*] {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] + [llength [[$term getNet] getBTerms]] > 2} {
+        lappend shared [[$inst getMaster] getName]
+      }
+    }
+  }
+  # Ties that already drive one load each are left alone, or every ECO round would redo them.
+  foreach master [lsort -unique $shared] {
     set cell [lindex [get_lib_cells */$master] 0]
     set port [get_name [lindex [get_lib_pins -of_objects $cell -filter "direction == output"] 0]]
     repair_tie_fanout -separation 1 [get_name [get_property $cell library]]/$master/$port
