@@ -198,6 +198,16 @@ the SRAMs' typical-only model are estimates.
      - 0 router markers
      - 51.5% of the core; ir 0.72%, rtl passes on the placed lane
      - :doc:`lane-route-2`
+   * - lane-signoff-4
+     - pdcp_lane
+     - rebuild from synthesis, two ECO rounds, GDS, views, full sign-off run with --record
+     - +2.5
+     - 0
+     - +10.0
+     - 0
+     - 0 (router and deck)
+     - 6,123 of cells, 51.6% of the core; SIGNOFF PASS
+     - :doc:`lane-signoff-4`
    * - top-signoff-1
      - pdcp_engine
      - detailed route (no ECO round), GDS, full sign-off run
