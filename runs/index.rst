@@ -208,6 +208,26 @@ the SRAMs' typical-only model are estimates.
      - 0 (router and deck)
      - 6,123 of cells, 51.6% of the core; SIGNOFF PASS
      - :doc:`lane-signoff-4`
+   * - mutants-3
+     - both
+     - bench, mutants and coverage with the new tests
+     -
+     -
+     -
+     -
+     -
+     - lane 96.7% / 85%, top 90% / 100% of mutants caught
+     - :doc:`mutants-3`
+   * - top-grid-2
+     - pdcp_engine
+     - grid stage and static analysis on the top-signoff-1 cells
+     -
+     -
+     -
+     -
+     -
+     - estimated drop 0.37% VDD, 0.58% VSS
+     - :doc:`top-grid-2`
    * - top-signoff-1
      - pdcp_engine
      - detailed route (no ECO round), GDS, full sign-off run
