@@ -69,7 +69,10 @@ the flow's fast corner, and sign-off reads +10.0 ps hold at FF. Coverage and the
 include the lane's unit bench, which the configuration runs as an extra bench since this pass.
 
 Own checks on this database: utilization 51.6% against 53%, SLVT 0.46% (205 of 44,584 cells), no
-wire on the 540 reserved M6 tracks, and the scan shift passes all 8 chains (``make check-scan-lane``).
+wire on the 540 reserved M6 tracks, the scan shift passes all 8 chains (``make check-scan-lane``),
+and the lane alone (``make measure-skew measure-flat-timing FLAT_TOP=pdcp_lane ...``) spreads its
+clock over 49.2 ps at SS and 37.8 ps at FF and meets flat timing in both modes at both corners
+(func +2.5 ps setup at SS, +10.0 ps hold at FF).
 The trunk check fails: 514 um of trunk wire lies on M2 to M4 outside pin access (M2 40.5, M3 164.8,
 M4 308.8 um) against 5,066 um on M5 and M6. The flow now rewrites the trunk nets' guides before
 detailed routing (``trunk_guides.tcl``). Routed with the trunk nets alone, that took the wire off
