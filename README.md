@@ -76,7 +76,7 @@ sign-off. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through placement, the floorplan check and its bad-input case, `signoff run --early` at both levels, and the four-state and scan shift checks with their bad inputs |
 | `make final-lane`, `make final-top` | a level from synthesis to its routed database and GDS in `build/LEVEL/` |
-| `make views-lane` | the lane's abstract LEF and one Liberty file a corner, each written in a session of its own |
+| `make views-lane` | the lane's hand-off views, as `make views` writes them for each level; the top's floorplan reads its abstract LEF and Liberty files |
 | `make views` | each level's hand-off in `build/LEVEL/views/`: GDS, abstract LEF, Liberty at slow, fast and typical, netlist, SPEF and the SDC of each mode, with the abstract checked against the layout and the top's Liberty against the flat block at slow and fast (`build/LEVEL/reports/abstract.txt`, `build/pdcp_engine/reports/timing_model_CORNER.txt`); `make views-fails` runs both checks on their bad inputs |
 | `make reports` | each level's clock trunk wire by layer and reserved-track occupancy from its final database, in `build/LEVEL/reports/`, and the two hand-off figures in `handoff_figures.txt`, which must both be zero; `make reports-fails` runs the bad inputs |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and every own check with its bad input |
