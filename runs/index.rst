@@ -288,6 +288,16 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - core registers clocked 342 to 623 ps
      - :doc:`top-cts-3`
+   * - top-place-4
+     - pdcp_engine
+     - floorplan, strengthened grid and placement on lane-signoff-4's views
+     - +0.2
+     - 0
+     - -24.0 before the tree
+     - not routed
+     - not routed
+     - 96,281 cells at synthesis
+     - :doc:`top-cts-3`
 
 RTL freeze
 ----------

@@ -147,6 +147,15 @@ latency, and the tree builder's latency here is set by the block's shape: the fa
 west column is 480 um of wire from the clock pin, and the tree builder's H-tree spans the lanes,
 where it may place no buffer.
 
+Placement on the signed-off lane
+--------------------------------
+
+Once lane-signoff-4 had written its views, the top was floorplanned, given the strengthened grid
+(top-grid-2) and placed again on exactly those views and that GDS, at commit ``20c792d`` with 8
+threads, outside ``build/`` (top-place-4). It meets setup with ideal clocks (+0.2 ps, hold -24.0 ps
+before the tree), with the same 75 tie cells. The grid stage reported 247 places where no M4-M5 via
+fits at an SRAM's pin ends (``PDN-0110``). Its clock stage was not run.
+
 What follows
 ------------
 
