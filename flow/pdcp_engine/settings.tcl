@@ -51,15 +51,23 @@ set routing_adjustment 0.25
 set block_insertion 245
 set block_spread 50
 
-# The tree builder spread the registers' clock over 475 ps (312 to 787 ps), so after it every branch
-# is pulled into a 60 ps window that ends at the 97th percentile of its first arrivals, with each
-# lane's registers inside it. That leaves 40 ps for routing within the 100 ps across the hierarchy.
+# The core clock runs on our own trunk (clock_trunk.tcl): an H-tree of this many levels along the
+# line through the column and the band, a tap at each of its leaves, and a small H below the lanes'
+# pins. The tree builder's own tree spanned the lanes, where no buffer may stand, and clocked the
+# registers at 514 to 662 ps.
+set clock_trunk_clock core_clk
+set clock_trunk_levels 3
+
+# Gates of up to 288 registers had four buffer levels below them and clocked their registers about
+# 125 ps after the free ones beside them. A gate is split above this many registers.
+set clock_gate_max_sinks 32
+
+# The fabric clock keeps the tree builder's tree, and its branches are pulled into a 60 ps window
+# that ends at the 97th percentile of their first arrivals. Its branches are few and high, so it
+# gets delay buffers only.
 set clock_balance_width 60
 set clock_balance_percentile 97
-
-# The fabric tree's branches are few and high. Feeding one from a level higher slowed its siblings
-# more than it gained (315 to 517 ps in twelve rounds), so the fabric clock gets delay buffers only.
-set clock_balance_up {core_clk}
+set clock_balance_up {}
 
 # On the balanced tree 21,236 endpoints still missed hold at the fast corner, most of them scan
 # inputs between neighbours on different branches, where the tree's 5% derate on 700 ps of

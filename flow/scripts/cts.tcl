@@ -39,8 +39,31 @@ foreach inst [[block] getInsts] {
 puts "clock pins taken off for the tree: [llength $macro_clocks]"
 
 set clock_buffers [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets
+if {[info exists clock_trunk_clock]} {
+  # Our own trunk for this clock: the tree builder then builds the trees below its taps, below
+  # every clock gate and for the other clocks, each as a net of its own.
+  source $::env(PROJECT_ROOT)/flow/scripts/clock_trunk.tcl
+  trunk_split_gates $clock_gate_max_sinks
+  estimate_parasitics -placement
+  lassign [trunk_build $clock_trunk_clock $clock_trunk_levels] trunk_taps trunk_lanes trunk_line_root trunk_lane_root
+  set tree_nets [lmap net [dict values $trunk_taps] {$net getName}]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      if {[get_full_name $port] ne $clock_trunk_clock} {
+        lappend tree_nets [[[[block] findBTerm [get_full_name $port]] getNet] getName]
+      }
+    }
+  }
+  puts "nets for the tree builder: [llength $tree_nets]"
+  # The tree builder counts clock gates as macros and by default groups them in fours over up to
+  # 345 um. Here they are grouped like registers, close together. Gate outputs are not listed, so
+  # each gate drives its registers directly.
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+    -macro_clustering_size 16 -macro_clustering_max_diameter 40 -repair_clock_nets -clk_nets [join $tree_nets]
+} else {
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+    -repair_clock_nets
+}
 
 # Nets of the free-running trees: from each clock port through buffers and inverters, not gates
 proc output_net {inst} {
@@ -284,10 +307,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_summary $clock_roots
 
+# our trunk's balance, with delay buffers where a group comes early
+if {[info exists clock_trunk_clock]} {
+  trunk_balance $trunk_taps $trunk_lanes $trunk_line_root $trunk_lane_root $block_insertion BUFx4_ASAP7_75t_L
+  detailed_placement -max_displacement {1000 200}
+  estimate_parasitics -placement
+  clock_tree_summary $clock_roots
+}
+
 # Where the level asks for it, branches are pulled into a window of clock_balance_width ps.
 if {[info exists clock_balance_width]} {
   source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
-  balance_clock_tree $clock_roots $clock_balance_up $clock_balance_width $clock_balance_percentile $block_insertion $block_spread 12
+  set walk_roots [lmap net $clock_roots {expr {[info exists clock_trunk_clock] && [$net getName] eq $clock_trunk_clock ? [continue] : $net}}]
+  balance_clock_tree $walk_roots $clock_balance_up $clock_balance_width $clock_balance_percentile $block_insertion $block_spread 12
 }
 
 # scan chains by clock leaf, where the level asks for it
