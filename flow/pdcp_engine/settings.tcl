@@ -59,8 +59,10 @@ set clock_trunk_clock core_clk
 set clock_trunk_levels 3
 
 # Gates of up to 288 registers had four buffer levels below them and clocked their registers about
-# 125 ps after the free ones beside them. A gate is split above this many registers.
+# 125 ps after the free ones beside them. A gate is split above this many registers, or where its
+# registers span more than this half perimeter (um).
 set clock_gate_max_sinks 32
+set clock_gate_max_span 60
 
 # The fabric clock keeps the tree builder's tree, and its branches are pulled into a 60 ps window
 # that ends at the 97th percentile of their first arrivals. Its branches are few and high, so it

@@ -40,25 +40,31 @@ proc trunk_is_block {inst} {
   return [expr {[$master isBlock] && ![string match fake* [$master getName]]}]
 }
 
-# Large gates are split by recursive halving of their registers along the longer side, so that no
-# gate has more than one buffer level below it. Every copy takes the same clock and enables.
-proc trunk_split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+# Large or spread gates are split by recursive halving of their registers along the longer side,
+# so that no gate has more than one buffer level below it or drives registers far apart. One gate of
+# the completion reorder drove six registers at the top of the column over a chain of repair
+# buffers across the block, 250 ps after their neighbours. Every copy takes the same clock and
+# enables.
+proc trunk_split_sinks {sinks limit span} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex [trunk_xy $sink] 0}]
   set ys [lmap sink $sinks {lindex [trunk_xy $sink] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed [lsort -real -index 0 [lmap sink $sinks {list [lindex [trunk_xy $sink] $axis] $sink}]]
   set half [expr {[llength $keyed] / 2}]
   set low [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
   set high [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
-  return [concat [trunk_split_sinks $low $limit] [trunk_split_sinks $high $limit]]
+  return [concat [trunk_split_sinks $low $limit $span] [trunk_split_sinks $high $limit $span]]
 }
 
-proc trunk_split_gates {limit} {
+proc trunk_split_gates {limit span} {
   set units [[ord::get_db] getDbuPerMicron]
   set copies 0
   set split 0
@@ -69,11 +75,20 @@ proc trunk_split_gates {limit} {
       continue
     }
     set sinks [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    if {[llength $sinks] <= $limit} {
+    set groups [trunk_split_sinks $sinks $limit $span]
+    if {[llength $groups] < 2} {
       continue
     }
-    set groups [trunk_split_sinks $sinks $limit]
     incr split
+    set x 0.0
+    set y 0.0
+    foreach sink [lindex $groups 0] {
+      lassign [trunk_xy $sink] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set count [llength [lindex $groups 0]]
+    $gate setLocation [expr {int($x / $count * $units)}] [expr {int($y / $count * $units)}]
     foreach group [lrange $groups 1 end] {
       set name "[$gate getName]_split_$copies"
       set copy [odb::dbInst_create [block] [$gate getMaster] $name]

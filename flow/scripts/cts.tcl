@@ -43,7 +43,7 @@ if {[info exists clock_trunk_clock]} {
   # Our own trunk for this clock: the tree builder then builds the trees below its taps, below
   # every clock gate and for the other clocks, each as a net of its own.
   source $::env(PROJECT_ROOT)/flow/scripts/clock_trunk.tcl
-  trunk_split_gates $clock_gate_max_sinks
+  trunk_split_gates $clock_gate_max_sinks $clock_gate_max_span
   estimate_parasitics -placement
   lassign [trunk_build $clock_trunk_clock $clock_trunk_levels] trunk_taps trunk_lanes trunk_line_root trunk_lane_root
   set tree_nets [lmap net [dict values $trunk_taps] {$net getName}]
