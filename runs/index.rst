@@ -248,6 +248,26 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 96,281 cells at synthesis
      - :doc:`top-cts-3`
+   * - top-cts-7
+     - pdcp_engine
+     - own H-tree trunk along column and band, gates split, balance, repair
+     - -0.6
+     - -1
+     - +9.8, after 6,178 hold buffers
+     - not routed
+     - not routed
+     - core registers clocked 415 to 522 ps
+     - :doc:`top-cts-7`
+   * - top-groute-3
+     - pdcp_engine
+     - global route of top-cts-7
+     - -38.7
+     - -3,016
+     - -12.2
+     - 0
+     - not routed
+     - 88,374 um2 of cells at 77% of the rows
+     - :doc:`top-cts-7`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

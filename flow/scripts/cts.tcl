@@ -58,8 +58,12 @@ if {[info exists clock_trunk_clock]} {
   # The tree builder counts clock gates as macros and by default groups them in fours over up to
   # 345 um. Here they are grouped like registers, close together. Gate outputs are not listed, so
   # each gate drives its registers directly.
+  # The wire repair inside the tree builder took SLVT buffers for the trunk in the first build, and
+  # clock buffers stay LVT.
+  set_dont_use {*_ASAP7_75t_SL}
   clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
     -macro_clustering_size 16 -macro_clustering_max_diameter 40 -repair_clock_nets -clk_nets [join $tree_nets]
+  unset_dont_use {*_ASAP7_75t_SL}
 } else {
   clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
     -repair_clock_nets

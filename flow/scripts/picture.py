@@ -3,7 +3,7 @@ import struct
 import sys
 import zlib
 
-COLOURS = {"die": (255, 255, 255), "cell": (150, 170, 200), "flop": (60, 90, 170), "macro": (70, 70, 70), "pin": (220, 40, 40)}
+COLOURS = {"die": (255, 255, 255), "cell": (150, 170, 200), "flop": (60, 90, 170), "macro": (70, 70, 70), "pin": (220, 40, 40), "trunk": (240, 150, 0)}
 
 boxes = [line.split() for line in open(sys.argv[1])]
 die = [float(value) for value in boxes[0][1:]]
@@ -12,8 +12,8 @@ scale = width / (die[2] - die[0])
 height = max(1, int((die[3] - die[1]) * scale))
 pixels = [[COLOURS["die"]] * width for _ in range(height)]
 
-# macros first, then cells and flops over them, pins last, each at least a pixel
-for kind in ("macro", "cell", "flop", "pin"):
+# macros first, then cells and flops over them, the clock trunk, pins last, each at least a pixel
+for kind in ("macro", "cell", "flop", "trunk", "pin"):
     for entry in boxes:
         if entry[0] != kind:
             continue

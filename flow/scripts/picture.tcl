@@ -22,6 +22,31 @@ foreach inst [[block] getInsts] {
     emit cell [$inst getBBox]
   }
 }
+# clock trunk: from each clock net's driver to every buffer it drives over 20 um or more, as a
+# horizontal and a vertical stroke
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found from_x from_y
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$load getAvgXY] found to_x to_y
+    if {abs($to_x - $from_x) + abs($to_y - $from_y) < 20 * $units} {
+      continue
+    }
+    puts $out [format "trunk %.3f %.3f %.3f %.3f" [expr {double(min($from_x, $to_x)) / $units}] [expr {double($from_y) / $units}] \
+      [expr {double(max($from_x, $to_x)) / $units}] [expr {double($from_y) / $units}]]
+    puts $out [format "trunk %.3f %.3f %.3f %.3f" [expr {double($to_x) / $units}] [expr {double(min($from_y, $to_y)) / $units}] \
+      [expr {double($to_x) / $units}] [expr {double(max($from_y, $to_y)) / $units}]]
+  }
+}
 foreach term [[block] getBTerms] {
   if {[$term getSigType] ni {POWER GROUND}} {
     emit pin [$term getBBox]
