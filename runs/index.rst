@@ -268,6 +268,26 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 88,374 um2 of cells at 77% of the rows
      - :doc:`top-cts-7`
+   * - top-cts-8
+     - pdcp_engine
+     - as top-cts-7, chains ordered by clock arrival
+     - +0.1
+     - 0
+     - +10.0, after 3,955 hold buffers
+     - not routed
+     - not routed
+     - 88,221 um2 of cells at 76% of the rows
+     - :doc:`top-cts-7`
+   * - top-groute-4
+     - pdcp_engine
+     - global route of top-cts-8
+     - -83.4
+     - -13,116
+     - -12.1
+     - 0
+     - not routed
+     - 88,221 um2 of cells
+     - :doc:`top-cts-7`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

@@ -1,5 +1,5 @@
-top-cts-7: the core clock on a trunk of our own
-===============================================
+top-cts-7 and top-cts-8: the core clock on a trunk of our own
+==============================================================
 
 The clock stage ran again from the placed top of top-place-4 (lane-signoff-4's views, the
 strengthened grid), with the core clock on a trunk that the flow now places by script
@@ -105,14 +105,62 @@ leaves sees their skew with no logic between the flops. The inputs' share comes 
 clock's own tree, which still clocks its registers from 226 to 354 ps against an input hold budget
 counted from their mean.
 
+Chains by arrival (top-cts-8)
+-----------------------------
+
+The same stage ran once more from the same placement with the chains' leaves ordered from the
+latest clock to the earliest (``scan_reorder_by_arrival``, taps in order of their mean arrival,
+leaves by their own), so that a scan path between leaves launches on the later clock. Global
+routing followed (top-groute-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-7
+     - top-cts-8 (chains by arrival)
+   * - hold endpoints, functional mode
+     - 3,074
+     - 1,690
+   * - hold buffers: scan inputs / port inputs / other
+     - 3,355 / 2,165 / 658
+     - 983 / 2,199 / 773
+   * - hold buffers, both modes
+     - 6,178
+     - 3,955
+   * - worst setup after the stage's repair
+     - -0.55 ps
+     - +0.06 ps
+   * - global route: demand, overflow
+     - 1,676,860 (25.4%), 0
+     - 1,920,670 (29.1%), 0
+   * - global route: worst setup, TNS
+     - -38.7 ps, -3,016 ps
+     - -83.4 ps, -13,116 ps
+
+The chains are longer, since leaves of one tap no longer follow their placement order: global
+routing needs 15% more track, most of it on M6 (35.9% against 25.2%), and the worst setup at global
+route moved to -83.4 ps on paths inside the write packer that the extra wire pushes aside::
+
+    Startpoint: u_data_path.u_packer.g_lane[0].u_buffer.ready_count[0]$_SDFF_PN0_
+    Endpoint: u_data_path.u_packer.g_lane[2].u_buffer.write_last[6]$_DFF_P_
+            -83.4   slack (VIOLATED)
+
+The ordering stays on in the flow for the next build, which is judged again at global route; the
+setup that it costs there is the first thing to read.
+
+The port inputs now take most of the hold buffers, up to eight BUFx2 on one AXI read data bit. The
+fabric clock still comes from the tree builder and the balance walk, which clock the 256 read data
+registers from 280 to 341 ps against a mean of 306 ps at the slow corner. Sign-off also holds the
+registers on port paths near the mean arrival, so they cannot simply be clocked early.
+
 What follows
 ------------
 
 The trunk took the hold buffers from about 17,000 to about 6,200 and the latency from about 630 to
-about 450 ps, but not to the hundreds aimed at. Next, in this order: chains ordered within a leaf
-and stepping only between neighbouring leaves of one tap, the fabric clock on a trunk of the same
-kind along its own registers, and delay buffers that can also be placed between taps when one is
-late. The wire repair inside the tree builder took SLVT buffers for three trunk segments
+about 450 ps, but not to the hundreds aimed at. The chains were then ordered by arrival (top-cts-8, above).
+Next: the fabric clock on a trunk of the same kind along its own registers, with its port
+registers held at the mean, and chains ordered by arrival at a lower cost in wire. The wire repair inside the tree builder took SLVT buffers for three trunk segments
 (``max_length10729``, ``wire10727``, ``wire10728``); SLVT is now barred during the tree builder's
 call.
 

@@ -76,6 +76,11 @@ set clock_balance_up {}
 # latency outweighs a flop's clock to output. The chains are therefore reordered by clock leaf
 # once the tree is built, and hold is repaired after that.
 set scan_reorder 1
+
+# On the own trunk (top-cts-7) 3,355 of the 6,178 hold buffers still went on scan inputs, where a
+# chain steps from leaf to leaf. The leaves of a chain now run from the latest clock to the
+# earliest, taps in order of their mean arrival.
+set scan_reorder_by_arrival 1
 set tree_hold_repair 1
 
 # With double spacing on the roots of the 549 gated branches as well as the main tree, trunks held

@@ -7,6 +7,31 @@ set source [open $chain_list]
 set lines [split [string trim [read $source]] "\n"]
 close $source
 
+# the tap above a leaf net: the first driver up the tree named as a tap, else the clock port
+proc scan_leaf_tap {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+        set input $term
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
 set report [open $chain_list w]
 set crossings 0
 foreach line $lines {
@@ -23,6 +48,28 @@ foreach line $lines {
   }
   set order [concat {*}[dict values $groups]]
   incr crossings [expr {[dict size $groups] - 1}]
+
+  # Where the level asks for it, leaves run from the latest clock to the earliest, so that a scan
+  # path between two leaves launches on the later clock and hold is not at risk. Leaves stay
+  # together by tap, taps in order of their mean arrival, to keep the chain's wire short.
+  # Tcl sorts are stable, so the second sort keeps the leaves in arrival order within a tap.
+  if {[info exists scan_reorder_by_arrival] && $scan_reorder_by_arrival} {
+    set keyed {}
+    set tap_arrivals [dict create]
+    foreach {net names} $groups {
+      set arrival [get_property [get_pins "[lindex $names 0]/CLK"] arrival_max_rise]
+      set tap [scan_leaf_tap [[block] findNet $net]]
+      lappend keyed [list $tap $arrival $names]
+      dict lappend tap_arrivals $tap $arrival
+    }
+    set keyed [lmap entry $keyed {
+      set values [dict get $tap_arrivals [lindex $entry 0]]
+      linsert $entry 0 [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }]
+    set keyed [lsort -real -decreasing -index 2 $keyed]
+    set keyed [lsort -real -decreasing -index 0 $keyed]
+    set order [concat {*}[lmap entry $keyed {lindex $entry 3}]]
+  }
 
   # keep a synchronizer stage off the end of the chain
   set last [expr {[llength $order] - 1}]
