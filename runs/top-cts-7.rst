@@ -164,6 +164,11 @@ registers held at the mean, and chains ordered by arrival at a lower cost in wir
 (``max_length10729``, ``wire10727``, ``wire10728``); SLVT is now barred during the tree builder's
 call.
 
+Clock slew was read on the top-cts-8 database at SS with placement parasitics: 5,997 of the 7,218
+register clock pins behind leaf buffers are under 60 ps, but behind the gates sized ICGx4 (21 to 32
+registers) 3,861 of 5,443 pins are at 80 ps or more, which would not meet the 60 ps limit at TT.
+Gates now take 20 registers at most and are sized ICGx1 to ICGx3, not yet run.
+
 Not run on this database: detailed routing, extraction, sign-off, the flat skew and timing checks,
 and the trunk and reserved-track reports. The balance is judged with placement parasitics and the
 slow corner alone. A first trial of the balance, with a delay of 15 ps assumed for one buffer where

@@ -60,8 +60,9 @@ set clock_trunk_levels 3
 
 # Gates of up to 288 registers had four buffer levels below them and clocked their registers about
 # 125 ps after the free ones beside them. A gate is split above this many registers, or where its
-# registers span more than this half perimeter (um).
-set clock_gate_max_sinks 32
+# registers span more than this half perimeter (um). At 32 registers an ICGx4 gave 80 to 100 ps of
+# clock slew at SS (top-cts-8), too much for the 60 ps limit at TT, so a gate takes 20 at most.
+set clock_gate_max_sinks 20
 set clock_gate_max_span 60
 
 # The fabric clock keeps the tree builder's tree, and its branches are pulled into a 60 ps window

@@ -124,7 +124,7 @@ proc trunk_split_gates {limit span} {
       continue
     }
     set sinks [expr {[llength [$net getITerms]] - 1}]
-    set size [expr {$sinks <= 6 ? 1 : $sinks <= 12 ? 2 : $sinks <= 20 ? 3 : 4}]
+    set size [expr {$sinks <= 4 ? 1 : $sinks <= 10 ? 2 : 3}]
     $gate swapMaster [[ord::get_db] findMaster [regsub {ICGx[0-9]+} [[$gate getMaster] getName] ICGx$size]]
   }
 }
