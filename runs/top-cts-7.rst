@@ -164,7 +164,7 @@ registers held at the mean, and chains ordered by arrival at a lower cost in wir
 (``max_length10729``, ``wire10727``, ``wire10728``); SLVT is now barred during the tree builder's
 call.
 
-Clock slew was read on the top-cts-8 database at SS with placement parasitics: 5,997 of the 7,218
+Clock slew was read on the top-cts-8 database at SS with placement parasitics: 5,161 of the 6,387
 register clock pins behind leaf buffers are under 60 ps, but behind the gates sized ICGx4 (21 to 32
 registers) 3,861 of 5,443 pins are at 80 ps or more, which would not meet the 60 ps limit at TT.
 Gates now take 20 registers at most and are sized ICGx1 to ICGx3, not yet run.
