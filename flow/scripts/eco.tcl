@@ -69,6 +69,49 @@ foreach inst $touched {
   }
 }
 puts "eco: wires of $rerouted net pins destroyed"
+
+# The router finds access points only for pins on nets that it routes from the start. When a later
+# iteration rips up an old net beside a new cell, a pin there can have none, and detailed routing
+# stops (DRT-1231, first seen on a flop's SI beside a hold buffer). So the signal nets of cells
+# within 2 um of a touched cell are routed again too. Clock nets keep their wires, since their
+# guides come from the trunk rules of the first route.
+set units [[ord::get_db] getDbuPerMicron]
+set reach [expr {2 * $units}]
+set buckets [dict create]
+set bucket [expr {5 * $units}]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+}
+set neighbours 0
+foreach inst $touched {
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $reach) / $bucket - 1}]} {$bx <= ([$box xMax] + $reach) / $bucket} {incr bx} {
+    for {set by [expr {([$box yMin] - $reach) / $bucket - 1}]} {$by <= ([$box yMax] + $reach) / $bucket} {incr by} {
+      if {![dict exists $buckets "$bx,$by"]} {
+        continue
+      }
+      foreach other [dict get $buckets "$bx,$by"] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+            [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: wires of $neighbours nets beside touched cells destroyed"
 global_route -end_incremental -congestion_report_file $::env(LEVEL_BUILD)/reports/${eco_output}_congestion.rpt
 filler_placement [concat {*}[lmap vt {L SL} {lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $cell _ASAP7_75t_ $vt}}]]
 global_connect
