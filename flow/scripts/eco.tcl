@@ -73,10 +73,11 @@ puts "eco: wires of $rerouted net pins destroyed"
 # The router finds access points only for pins on nets that it routes from the start. When a later
 # iteration rips up an old net beside a new cell, a pin there can have none, and detailed routing
 # stops (DRT-1231, first seen on a flop's SI beside a hold buffer). So the signal nets of cells
-# within 2 um of a touched cell are routed again too. Clock nets keep their wires, since their
-# guides come from the trunk rules of the first route.
+# that abut a touched cell, in its row or the rows above and below, are routed again too. Within
+# 2 um that was 17,597 of the lane's nets. Clock nets keep their wires, since their guides come
+# from the trunk rules of the first route.
 set units [[ord::get_db] getDbuPerMicron]
-set reach [expr {2 * $units}]
+set reach [expr {int(0.3 * $units)}]
 set buckets [dict create]
 set bucket [expr {5 * $units}]
 foreach inst [[block] getInsts] {
