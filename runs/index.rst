@@ -288,6 +288,16 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 88,221 um2 of cells
      - :doc:`top-cts-7`
+   * - top-cts-9
+     - pdcp_engine
+     - as top-cts-8, gates of at most 20 registers, up to ICGx3
+     - +0.9
+     - 0
+     - +9.8, after 3,676 hold buffers
+     - not routed
+     - not routed
+     - core registers clocked 420 to 538 ps
+     - :doc:`top-cts-7`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

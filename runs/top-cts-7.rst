@@ -1,5 +1,5 @@
-top-cts-7 and top-cts-8: the core clock on a trunk of our own
-==============================================================
+top-cts-7 to top-cts-9: the core clock on a trunk of our own
+============================================================
 
 The clock stage ran again from the placed top of top-place-4 (lane-signoff-4's views, the
 strengthened grid), with the core clock on a trunk that the flow now places by script
@@ -167,7 +167,11 @@ call.
 Clock slew was read on the top-cts-8 database at SS with placement parasitics: 5,161 of the 6,387
 register clock pins behind leaf buffers are under 60 ps, but behind the gates sized ICGx4 (21 to 32
 registers) 3,861 of 5,443 pins are at 80 ps or more, which would not meet the 60 ps limit at TT.
-Gates now take 20 registers at most and are sized ICGx1 to ICGx3, not yet run.
+Gates now take 20 registers at most and are sized ICGx1 to ICGx3. Run again from the same placement
+with that change (top-cts-9), the stage split 185 gates into 902 copies and ended with 1,840 hold
+endpoints, 3,676 hold buffers and +0.9 ps setup. Behind the gates, pins at 100 ps or more at SS
+went from 875 to 142, and 12,054 pins lie between 60 and 80 ps. The core registers were clocked
+from 419.6 to 537.9 ps (mean 459.1). The clock slew at TT, which sign-off judges, was not read.
 
 Not run on this database: detailed routing, extraction, sign-off, the flat skew and timing checks,
 and the trunk and reserved-track reports. The balance is judged with placement parasitics and the
