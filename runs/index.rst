@@ -288,6 +288,16 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 88,221 um2 of cells
      - :doc:`top-cts-7`
+   * - lane-route-3
+     - pdcp_lane
+     - detailed route with trunk guides; first ECO round stopped (DRT-1231)
+     - -30.7
+     -
+     - +3.0
+     - 0
+     - 0 after routing
+     - trunk off M5/M6 232 um (was 514)
+     - :doc:`lane-route-3`
    * - top-cts-9
      - pdcp_engine
      - as top-cts-8, gates of at most 20 registers, up to ICGx3
