@@ -16,21 +16,25 @@ in [doc/interface.rst](doc/interface.rst), and the runs in [runs/index.rst](runs
 
 ## Status
 
-The lane is signed off: its rebuilt layout gives SIGNOFF PASS with every check
-(lane-signoff-4), and its own checks pass but one, the clock trunk, which still has 514 um of
-wire on M2 to M4 beside the tree buffers' pins. The flow now rewrites the trunk's route guides for
-that, which has not yet run in a full route. The top is **not signed off**. Its last routed layout
-(top-signoff-1) was judged before this pass. It has since been synthesized again with its registers
-kept (its size now passes), placed on the lanes' closed abstract with its logic out of the strips
-around the lanes, where it meets setup at placement (+3.3 ps), and taken through the clock stage
-four ways (top-cts-3). Every way ended with about 15,000 hold buffers, because the tree reaches the
-top's registers after 500 to 650 ps and the 5% derates on that latency eat the hold margin. So the
-top was not routed again. Its grid has been strengthened where the drop was (an estimated 0.37% and
-0.58%, top-grid-2), and its constraints now time each scan port on its chain's clock. Every open
-item stands in `signoff/pending` with its figure and cause. The RTL is frozen (see below). Of our
-own checks, the scan shift, four-state, utilization, channel, SLVT and reserved-track checks pass on
-the lane; the trunk checks of both levels, the top's reserved-track check and the skew across the
-hierarchy fail on the last routed top.
+The lane is signed off: its layout gives SIGNOFF PASS with every check (lane-signoff-4), and its
+own checks pass but one, the clock trunk, which has 514 um of wire on M2 to M4 beside the tree
+buffers' pins. Routed again with the trunk's guides held to the tree cells (lane-route-3), that
+falls to 232 um, which still fails. That layout has not yet finished its ECO rounds and sign-off.
+
+The top is **not signed off**. Its last routed layout (top-signoff-1) was judged before this pass.
+It has since been synthesized again with its registers kept (its size now passes), placed on the
+lanes' closed abstract with its logic out of the strips around the lanes (+3.3 ps setup at
+placement), and given a clock trunk of its own: an H-tree placed by script along the west column
+and the south band, with the tree builder working only below its taps, and clock gates split and
+sized so that none has a tree below it (top-cts-7 to top-cts-9). The core registers are now clocked
+at 415 to 538 ps in place of 514 to 662 ps, and the clock stage needs 3,676 hold buffers in place of
+17,341. Most of those (about 2,200) sit behind the AXI and command input ports, whose hold budget
+counts from the mean fabric clock arrival. Global routing of that build has no overflow, at -83 ps
+setup. The top has not been routed in detail since, and it must be built again on the lane's next
+views. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (see
+below). Of our own checks, the scan shift, four-state, utilization, channel, SLVT and
+reserved-track checks pass on the lane; the trunk checks of both levels, the top's reserved-track
+check and the skew across the hierarchy fail on the last routed top.
 
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
 figure names the run record it comes from, in the commit that added that record. Figures before
@@ -40,8 +44,8 @@ typical-only model are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 943 ps, every mode and corner | +2.5 ps setup at SS, +10.0 ps hold at FF, extracted | lane-signoff-4 |
-| Core and fabric clocks, top | 943 ps and 1250 ps | routed, no ECO round: setup -236.9 ps at SS, hold -102.1 ps at FF: **missed**; rebuilt top after its clock stage (not routed): -86 ps setup, about 16,000 hold buffers | top-signoff-1, top-cts-3 |
-| Clock skew across the hierarchy | 100 ps | 208.0 ps at SS, 182.7 ps at FF over every register and macro of the flattened block: **missed**; the lane alone 49.2 ps | top-signoff-1, lane-signoff-4 |
+| Core and fabric clocks, top | 943 ps and 1250 ps | routed, no ECO round: setup -236.9 ps at SS, hold -102.1 ps at FF: **missed**; rebuilt top on its own clock trunk (not routed): +0.9 ps setup after the clock stage with 3,676 hold buffers, -83.4 ps at global route | top-signoff-1, top-cts-9, top-groute-4 |
+| Clock skew across the hierarchy | 100 ps | 208.0 ps at SS, 182.7 ps at FF over every register and macro of the flattened block: **missed**; the lane alone 49.2 ps; on the top's own trunk (placement parasitics, not routed) the core registers span 415 to 522 ps and the lanes' registers about 420 to 470 ps at SS | top-signoff-1, lane-signoff-4, top-cts-7 |
 | Slew, capacitance, fanout | Liberty's limits | lane: none over; top: 4,134 pins over (no ECO round): **missed** | lane-signoff-4, top-signoff-1 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | bench `+test=workload` |
 | S-boxes per round | 8 to 16 | 16; 8 misses 943 ps by 383 ps in the AES unit | lane-synth-1 |
@@ -53,7 +57,7 @@ typical-only model are estimates.
 | Outline | 2:1 | 483.84 x 241.92 um, lanes 98.496 x 172.8 um | runs/index.rst (RTL freeze) |
 | Channels between lanes | at most 12 um | 5.184 um | top-place-2 (floorplan check) |
 | SLVT share | at most 35% | lane 0.46%, top 0.63% of 119,550 cells (routed) | lane-signoff-4, top-signoff-1 |
-| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 514 um on M2 to M4 beside pin access, 5,066 um on M5 and M6; top: 9,680 um on M2 to M5, 32,472 um on M6 and M7: **missed** | lane-signoff-4, top-signoff-1 |
+| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 514 um on M2 to M4 beside pin access, 5,066 um on M5 and M6, and 232 um against 5,187 um when routed with the trunk guides; top: 9,680 um on M2 to M5, 32,472 um on M6 and M7: **missed** | lane-signoff-4, lane-route-3, top-signoff-1 |
 | Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks, 8 M6 shapes over the lanes off their tracks: **missed** (the lanes' abstract now closes those tracks) | lane-signoff-4, top-signoff-1 |
 | Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 4.58% and 4.71%: **missed**, on the strengthened grid an estimated 0.37% and 0.58% (not yet built into a layout) | lane-signoff-4, top-signoff-1, top-grid-2 |
 | RTL against netlist | proved | lane: passes on the final netlist; top: open in its last routed run, its synthesis now keeps registers as the lane's does | lane-signoff-4, top-signoff-1 |
