@@ -27,7 +27,7 @@ lanes' closed abstract with its logic out of the strips around the lanes (+3.3 p
 placement), and given a clock trunk of its own: an H-tree placed by script along the west column
 and the south band, with the tree builder working only below its taps, and clock gates split and
 sized so that none has a tree below it (top-cts-7 to top-cts-9). The core registers are now clocked
-at 415 to 538 ps in place of 514 to 662 ps, and the clock stage needs 3,676 hold buffers in place of
+at 420 to 538 ps (top-cts-9) in place of 514 to 662 ps, and the clock stage needs 3,676 hold buffers in place of
 17,341. Most of those (about 2,200) sit behind the AXI and command input ports, whose hold budget
 counts from the mean fabric clock arrival. Global routing of that build has no overflow, at -83 ps
 setup. The top has not been routed in detail since, and it must be built again on the lane's next
