@@ -819,30 +819,51 @@ edges of the reserved wires, which is more than double spacing. The wider widths
 where no track is reserved. Vias and landing shapes inside the footprint of the cell whose pin they
 reach count as pin access, and every other piece of trunk wire counts against the layer rule.
 
-The top trunk runs along the band on M6 and M7 to each lane's ``core_clk`` pin and to the top's
-own clusters. The tree builder reads each lane's insertion delay from the lane's timing view (its
-``max_clock_tree_path`` arcs) and balances the lane pins against the top's registers. The lane's
-``core_clk`` pin is an M5 shape near the middle of its south edge, under a reserved M6 track, so the
-top lands its trunk on it with a via stack and no wire below M6. Flops and clock buffers are LVT.
+In a lane the tree builder builds the whole tree from the ``core_clk`` pin (about 245 ps to the
+registers, 49 ps of spread at SS in *lane-signoff-4*), with the SRAM clock pins handled as at the
+top (below).
 
-The tree builder balances gated branches against free ones only coarsely, and its first top tree
-clocked the registers from 312 to 787 ps. The clock stage therefore walks the core tree once it is
-built and pulls every branch into a 60 ps window that ends at the 97th percentile of the first
-arrivals. From the root down, the first branch that lies wholly early gets ``BUFx4`` delay buffers
-in front of it, and the first that lies late is fed from one level higher if that keeps it inside.
-A lane counts as two sinks, 220 and 270 ps after its pin arrival (its registers' mean latency of
-245 ps, give or take 25 ps), so its registers fall inside the window too. In the fabric tree, whose branches are few
-and high, feeding a branch from higher up slowed its siblings more than it gained, so that tree
-gets delay buffers only. The SRAM clock pins hang on the register tree, each behind a buffer of its
-own fed where the nearest leaf buffer is fed. Once the tree is built it is legalized and its cells
-are fixed, so that hold repair and the scan_en repair after it place their cells around the tree
-and never move a tree buffer off its loads.
+The top's own registers lie in an L, the west column and the south band, and the lanes stand above
+the band, where no top buffer can be placed. The core clock therefore runs on a trunk that the
+clock stage places by script (``clock_trunk.tcl``), not on the tree builder's H-tree over the
+whole block, which spanned the lanes and reached the top's registers after 500 to 650 ps
+(*top-cts-3*). We treat the L as one line, 665 um long, down the centre of the column from its top
+and east along the centre of the band. A ``BUFx16f`` at the middle of the line drives one at the
+middle of each half, those drive one at the middle of each quarter, and those drive a tap at the
+middle of the registers of each eighth. Every tap is then five buffers and about 360 um of wire from
+the clock pin, whichever end of the L it serves, and two neighbouring regions part only at the
+lowest level. The four lane pins hang on a small H of their own just below them, from one buffer
+at their middle to one between each pair, fed from the same root buffer by the clock pin. The
+lane's ``core_clk`` pin is an M5 shape near the middle of its south edge, under a reserved M6 track,
+so the top lands its trunk on it with a via stack and no wire below M6.
 
-The top's logic is kept out of the strips above and east of the lanes (the rows there are
-removed), because its registers there were the tree's latest sinks. Even so the tree of the top
-reaches its registers after about 500 to 650 ps, and with 5% derates on that latency about 16,000
-hold buffers go in at the clock stage (*top-cts-3*). A trunk placed by script along the band and up
-the west column, with a tree of its own for each region, is the planned remedy.
+Before the trunk is placed, every clock gate with more than 20 registers, or whose registers span
+more than 60 um (half perimeter), is split by halving its registers along the longer side, and
+each copy is placed at its own registers and sized for them (``ICGx1`` to ``ICGx3``). A gate then
+drives its registers with no tree below it, as a leaf buffer does, so gated and free registers sit
+at about the same depth. The tree builder builds only the trees below the eight taps, and the
+fabric clock's tree (``clock_tree_synthesis -clk_nets``).
+
+The built tree is then balanced with ``BUFx4`` delay buffers (about 26 ps each at SS). Leaves that
+come early within their region get buffers in front of their driver up to the region's 90th
+percentile, then each region is held to the latest region, each lane to the latest lane, and the
+line's H to the lanes' H at their roots. A lane counts as its pin arrival plus 245 ps, the mean
+latency of its own registers. In *top-cts-9* the core registers are clocked from 420 to 538 ps and
+the lane pins at 203 ps, so the lanes' registers arrive within the same window, all at the slow
+corner with placement parasitics. The SRAM clock pins hang on the register tree, each behind a
+buffer of its own fed where the nearest leaf buffer is fed.
+
+The fabric clock keeps the tree builder's tree. Its branches are few and high, and the clock stage
+pulls them into a 60 ps window with delay buffers only. Once both trees are built they are
+legalized and their cells are fixed, so that hold repair and the scan_en repair after it place
+their cells around the trees and never move a tree buffer off its loads. Flops and clock buffers
+are LVT. The top's logic is kept out of the strips above and east of the lanes (the rows there
+are removed), because its registers there were the tree's latest sinks.
+
+Scan chains are stitched by location at placement and ordered again once the tree is built. At the
+top the leaves of each chain then run from the latest clock to the earliest, taps in order of their
+mean arrival, so that a scan path from one leaf to the next launches on the later clock and needs
+no hold buffer for the skew between them.
 
 Reserved tracks and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
