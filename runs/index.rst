@@ -308,6 +308,16 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - core registers clocked 420 to 538 ps
      - :doc:`top-cts-7`
+   * - top-groute-5
+     - pdcp_engine
+     - global route of top-cts-9
+     - -109.6
+     - -4,239
+     - -7.7
+     - 0
+     - not routed
+     - 88,255 um2 of cells
+     - :doc:`top-cts-7`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

@@ -171,7 +171,13 @@ Gates now take 20 registers at most and are sized ICGx1 to ICGx3. Run again from
 with that change (top-cts-9), the stage split 185 gates into 902 copies and ended with 1,840 hold
 endpoints, 3,676 hold buffers and +0.9 ps setup. Behind the gates, pins at 100 ps or more at SS
 went from 875 to 142, and 12,054 pins lie between 60 and 80 ps. The core registers were clocked
-from 419.6 to 537.9 ps (mean 459.1). The clock slew at TT, which sign-off judges, was not read.
+from 419.6 to 537.9 ps (mean 459.1). The clock slew at TT, which sign-off judges, was not read. Global routing of that database
+(top-groute-5) had no overflow (demand 29.6%) and read -109.6 ps worst setup, TNS -4,239 ps, on a
+path from the bearer table at the band's west end to the completion reorder at its east end::
+
+    Startpoint: u_control.u_parser.u_bearer_table.u_contexts.rdata[20]$_DFFE_PP_
+    Endpoint: u_control.u_reorder.bad_tag_q[1]$_DFFE_PP_
+           -109.6   slack (VIOLATED)
 
 Not run on this database: detailed routing, extraction, sign-off, the flat skew and timing checks,
 and the trunk and reserved-track reports. The balance is judged with placement parasitics and the

@@ -29,8 +29,8 @@ and the south band, with the tree builder working only below its taps, and clock
 sized so that none has a tree below it (top-cts-7 to top-cts-9). The core registers are now clocked
 at 420 to 538 ps (top-cts-9) in place of 514 to 662 ps, and the clock stage needs 3,676 hold buffers in place of
 17,341. Most of those (about 2,200) sit behind the AXI and command input ports, whose hold budget
-counts from the mean fabric clock arrival. Global routing of that build has no overflow, at -83 ps
-setup. The top has not been routed in detail since, and it must be built again on the lane's next
+counts from the mean fabric clock arrival. Global routing of that build has no overflow, at -110 ps
+setup (top-groute-5). The top has not been routed in detail since, and it must be built again on the lane's next
 views. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (see
 below). Of our own checks, the scan shift, four-state, utilization, channel, SLVT and
 reserved-track checks pass on the lane; the trunk checks of both levels, the top's reserved-track
@@ -44,7 +44,7 @@ typical-only model are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 943 ps, every mode and corner | +2.5 ps setup at SS, +10.0 ps hold at FF, extracted | lane-signoff-4 |
-| Core and fabric clocks, top | 943 ps and 1250 ps | routed, no ECO round: setup -236.9 ps at SS, hold -102.1 ps at FF: **missed**; rebuilt top on its own clock trunk (not routed): +0.9 ps setup after the clock stage with 3,676 hold buffers, -83.4 ps at global route | top-signoff-1, top-cts-9, top-groute-4 |
+| Core and fabric clocks, top | 943 ps and 1250 ps | routed, no ECO round: setup -236.9 ps at SS, hold -102.1 ps at FF: **missed**; rebuilt top on its own clock trunk (not routed): +0.9 ps setup after the clock stage with 3,676 hold buffers, -109.6 ps at global route | top-signoff-1, top-cts-9, top-groute-5 |
 | Clock skew across the hierarchy | 100 ps | 208.0 ps at SS, 182.7 ps at FF over every register and macro of the flattened block: **missed**; the lane alone 49.2 ps; on the top's own trunk (placement parasitics, not routed) the core registers span 415 to 522 ps and the lanes' registers about 420 to 470 ps at SS | top-signoff-1, lane-signoff-4, top-cts-7 |
 | Slew, capacitance, fanout | Liberty's limits | lane: none over; top: 4,134 pins over (no ECO round): **missed** | lane-signoff-4, top-signoff-1 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | bench `+test=workload` |
