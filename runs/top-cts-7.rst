@@ -110,8 +110,8 @@ Chains by arrival (top-cts-8)
 
 The same stage ran once more from the same placement with the chains' leaves ordered from the
 latest clock to the earliest (``scan_reorder_by_arrival``, taps in order of their mean arrival,
-leaves by their own), so that a scan path between leaves launches on the later clock. Global
-routing followed (top-groute-4).
+leaves by their own), so that a scan path between leaves launches on the later clock, with the
+scripts of commit ``bd0a41d``. Global routing followed (top-groute-4).
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ Clock slew was read on the top-cts-8 database at SS with placement parasitics: 5
 register clock pins behind leaf buffers are under 60 ps, but behind the gates sized ICGx4 (21 to 32
 registers) 3,861 of 5,443 pins are at 80 ps or more, which would not meet the 60 ps limit at TT.
 Gates now take 20 registers at most and are sized ICGx1 to ICGx3. Run again from the same placement
-with that change (top-cts-9), the stage split 185 gates into 902 copies and ended with 1,840 hold
+with that change (top-cts-9, commit ``c9c26ce``), the stage split 185 gates into 902 copies and ended with 1,840 hold
 endpoints, 3,676 hold buffers and +0.9 ps setup. Behind the gates, pins at 100 ps or more at SS
 went from 875 to 142, and 12,054 pins lie between 60 and 80 ps. The core registers were clocked
 from 419.6 to 537.9 ps (mean 459.1). The clock slew at TT, which sign-off judges, was not read. Global routing of that database
