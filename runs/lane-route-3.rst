@@ -54,8 +54,12 @@ The router computes access points only for pins on the nets that it routes from 
 iteration ripped up an old net beside a new hold buffer, and the flop's scan input there had none.
 The ECO stage now also routes again the signal nets of every cell that abuts a touched cell, in its
 row or the rows above and below. A first form of that fix, with every cell within 2 um, destroyed
-the wires of 17,597 nets and was stopped. The abutting cells gave 3,417 nets, and that round was
-still in detailed routing (20,289 markers after its first iteration) when this record was written.
+the wires of 17,597 nets and was stopped. The abutting cells gave 3,417 nets, and that round routed
+with no marker (20,289 markers after its first iteration, none after its ninth), 70 minutes in
+all. Its extraction reads +4.6 ps setup at SS and +2.4 ps hold at the flow's fast corner. The round
+rerouted trunk pieces near the touched cells too, and the trunk wire off M5 and M6 grew from 232 to
+284 um (M2 27.1, M3 69.5, M4 187.4 um). The second round found 6 slew and 16 hold endpoints (18 cells,
+346 nets beside them).
 
 Not done for this layout: the second ECO round, the final stage, GDS, views, ``signoff run`` and the
 own checks other than the trunk. lane-signoff-4 stays the signed-off lane, and its database and
