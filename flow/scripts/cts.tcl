@@ -40,8 +40,8 @@ puts "clock pins taken off for the tree: [llength $macro_clocks]"
 
 set clock_buffers [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
 if {[info exists clock_trunk_clock]} {
-  # Our own trunk for this clock: the tree builder then builds the trees below its taps, below
-  # every clock gate and for the other clocks, each as a net of its own.
+  # Our own trunk for this clock: the tree builder then builds the trees below its taps and for
+  # the other clocks, each as a net of its own.
   source $::env(PROJECT_ROOT)/flow/scripts/clock_trunk.tcl
   trunk_split_gates $clock_gate_max_sinks $clock_gate_max_span
   estimate_parasitics -placement
