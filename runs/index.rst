@@ -298,6 +298,16 @@ the SRAMs' typical-only model are estimates.
      - 0 after routing
      - trunk off M5/M6 232 um (was 514)
      - :doc:`lane-route-3`
+   * - lane-signoff-5
+     - pdcp_lane
+     - two ECO rounds, final, GDS, views; signoff --record: SIGNOFF PASS
+     - +5.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 6,127
+     - :doc:`lane-signoff-5`
    * - top-cts-9
      - pdcp_engine
      - as top-cts-8, gates of at most 20 registers, up to ICGx3

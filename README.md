@@ -16,10 +16,10 @@ in [doc/interface.rst](doc/interface.rst), and the runs in [runs/index.rst](runs
 
 ## Status
 
-The lane is signed off: its layout gives SIGNOFF PASS with every check (lane-signoff-4), and its
-own checks pass but one, the clock trunk, which has 514 um of wire on M2 to M4 beside the tree
-buffers' pins. Routed again with the trunk's guides held to the tree cells (lane-route-3), that
-falls to 232 um, which still fails. That layout has not yet finished its ECO rounds and sign-off.
+The lane is signed off: its layout, routed with the trunk's guides held to the tree cells, gives
+SIGNOFF PASS with every check (lane-signoff-5), and its own checks pass but one, the clock trunk,
+which still has 281 um of wire on M2 to M4 beside the tree buffers' pins (514 um before the guides,
+lane-signoff-4).
 
 The top is **not signed off**. Its last routed layout (top-signoff-1) was judged before this pass.
 It has since been synthesized again with its registers kept (its size now passes), placed on the
@@ -43,9 +43,9 @@ typical-only model are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 943 ps, every mode and corner | +2.5 ps setup at SS, +10.0 ps hold at FF, extracted | lane-signoff-4 |
+| Core clock, lane | 943 ps, every mode and corner | +5.1 ps setup at SS, +10.0 ps hold at FF, extracted | lane-signoff-5 |
 | Core and fabric clocks, top | 943 ps and 1250 ps | routed, no ECO round: setup -236.9 ps at SS, hold -102.1 ps at FF: **missed**; rebuilt top on its own clock trunk (not routed): +0.9 ps setup after the clock stage with 3,676 hold buffers, -109.6 ps at global route | top-signoff-1, top-cts-9, top-groute-5 |
-| Clock skew across the hierarchy | 100 ps | 208.0 ps at SS, 182.7 ps at FF over every register and macro of the flattened block: **missed**; the lane alone 49.2 ps; on the top's own trunk (placement parasitics, not routed) the core registers span 415 to 522 ps and the lanes' registers about 420 to 470 ps at SS | top-signoff-1, lane-signoff-4, top-cts-7 |
+| Clock skew across the hierarchy | 100 ps | 208.0 ps at SS, 182.7 ps at FF over every register and macro of the flattened block: **missed**; the lane alone 48.4 ps (lane-signoff-5); on the top's own trunk (placement parasitics, not routed) the core registers span 415 to 522 ps and the lanes' registers about 420 to 470 ps at SS | top-signoff-1, lane-signoff-5, top-cts-7 |
 | Slew, capacitance, fanout | Liberty's limits | lane: none over; top: 4,134 pins over (no ECO round): **missed** | lane-signoff-4, top-signoff-1 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | bench `+test=workload` |
 | S-boxes per round | 8 to 16 | 16; 8 misses 943 ps by 383 ps in the AES unit | lane-synth-1 |
@@ -53,17 +53,17 @@ typical-only model are estimates.
 | EIA1 rate | 4 cycles a 64-bit block | 4.0 | bench `+test=workload` |
 | Lane size | about 26,000 cells (52,000 allowed) | 38,125 cells at synthesis | lane-signoff-4 |
 | Top size | 90,000 cells, corrected at trial synthesis (135,000 allowed) | 96,272 cells at synthesis | top-place-3 (`signoff run --only size`) |
-| Lane utilization | 53% routed | 51.6% | lane-signoff-4 |
+| Lane utilization | 53% routed | 51.7% | lane-signoff-5 |
 | Outline | 2:1 | 483.84 x 241.92 um, lanes 98.496 x 172.8 um | runs/index.rst (RTL freeze) |
 | Channels between lanes | at most 12 um | 5.184 um | top-place-2 (floorplan check) |
-| SLVT share | at most 35% | lane 0.46%, top 0.63% of 119,550 cells (routed) | lane-signoff-4, top-signoff-1 |
-| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 514 um on M2 to M4 beside pin access, 5,066 um on M5 and M6, and 232 um against 5,187 um when routed with the trunk guides; top: 9,680 um on M2 to M5, 32,472 um on M6 and M7: **missed** | lane-signoff-4, lane-route-3, top-signoff-1 |
-| Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks, 8 M6 shapes over the lanes off their tracks: **missed** (the lanes' abstract now closes those tracks) | lane-signoff-4, top-signoff-1 |
+| SLVT share | at most 35% | lane 0.42%, top 0.63% of 119,550 cells (routed) | lane-signoff-5, top-signoff-1 |
+| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 281 um on M2 to M4 beside pin access, 5,161 um on M5 and M6 (514 um before the trunk guides); top: 9,680 um on M2 to M5, 32,472 um on M6 and M7: **missed** | lane-signoff-5, lane-signoff-4, top-signoff-1 |
+| Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks, 8 M6 shapes over the lanes off their tracks: **missed** (the lanes' abstract now closes those tracks) | lane-signoff-5, top-signoff-1 |
 | Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 4.58% and 4.71%: **missed**, on the strengthened grid an estimated 0.37% and 0.58% (not yet built into a layout) | lane-signoff-4, top-signoff-1, top-grid-2 |
 | RTL against netlist | proved | lane: passes on the final netlist; top: open in its last routed run, its synthesis now keeps registers as the lane's does | lane-signoff-4, top-signoff-1 |
 | Coverage | 90% of lines and branches | top 99.93% and 99.94%, lane 100% and 100% with its unit bench | mutants-3, lane-signoff-4 |
 | Mutants caught | 85% of 30, 70% of 20 | top 90% and 100%, lane 96.7% and 85% | mutants-3, lane-signoff-4 |
-| Scan shift, four-state reset | every chain, no unknown control output | lane 8 of 8 on the final lane, top 64 of 64 on the last routed top; no unknown output after any reset | lane-signoff-4, top-signoff-1, CI (`check-scan-*`, `check-xprop-*`) |
+| Scan shift, four-state reset | every chain, no unknown control output | lane 8 of 8 on the final lane, top 64 of 64 on the last routed top; no unknown output after any reset | lane-signoff-5, top-signoff-1, CI (`check-scan-*`, `check-xprop-*`) |
 
 ## RTL freeze
 
