@@ -61,8 +61,7 @@ rerouted trunk pieces near the touched cells too, and the trunk wire off M5 and 
 284 um (M2 27.1, M3 69.5, M4 187.4 um). The second round found 6 slew and 16 hold endpoints (18 cells,
 346 nets beside them).
 
-Not done for this layout: the second ECO round, the final stage, GDS, views, ``signoff run`` and the
-own checks other than the trunk. lane-signoff-4 stays the signed-off lane, and its database and
-views were kept aside. The stages after routing were started by a script that runs them in make's
-order, because make would also have redone the lane's clock stage, whose script had changed for
-the top alone.
+The second round, the final stage, the GDS, the views and the sign-off run followed in
+lane-signoff-5. The stages after routing were started by a script that runs them in make's order,
+because make would also have redone the lane's clock stage, whose script had changed for the top
+alone. lane-signoff-4's database and views were kept aside before the new rounds overwrote them.
