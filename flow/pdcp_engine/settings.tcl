@@ -42,6 +42,11 @@ set hold_margin 10
 # clock trunks, root to the last buffer level
 set trunk_layers M6-M7
 
+# Trunk guides rewritten before detailed routing, as in the lane: pin stacks on the tree cells' own
+# footprints and the rest on M6 and M7. The lane's trunk wire off its layers fell from 514 to 232 um
+# at routing with them (lane-route-3).
+set trunk_guides 1
+
 # global routing capacity kept back on every signal layer
 set routing_adjustment 0.25
 
@@ -89,8 +94,8 @@ set tree_hold_repair 1
 # Without the rule it routed with no overflow, so this pass leaves it off.
 set trunk_double_spacing 0
 
-# Repair on global-route parasitics reroutes the nets of every move, and at this size it made no
-# progress past its first iteration in 20 minutes, twice. On placement estimates it ran, but only
-# repeats the tree stage's repair. The top therefore goes from the tree stage's repair straight to
-# detailed routing and leaves what only the routes show to the ECO rounds.
-set groute_repair 0
+# Repair on global-route parasitics, with the nets of every move rerouted. On the first tops it made
+# no progress past its first iteration in 20 minutes, twice, with setup missed by 365 ps. On the own
+# trunk global routing read -109.6 ps on 166 endpoints, and the repair there met setup in a few
+# minutes after 20 minutes of slew repair (top-groute-6).
+set groute_repair 1

@@ -296,23 +296,32 @@ proc tcl::mathfunc::sum {args} {
   return $total
 }
 
-# n delay buffers in series in front of one load pin, beside it. They are made in the database
-# directly, since the resizer's insert_buffer re-times the design at every call; the caller
-# estimates parasitics again before it reads any arrival.
+# n delay buffers in series in front of a group of load pins on one net, at their centre. They are
+# made in the database directly, since the resizer's insert_buffer re-times the design at every
+# call; the caller estimates parasitics again before it reads any arrival.
 set trunk_pad_index 0
-proc trunk_pad {load count cell} {
-  set units [[ord::get_db] getDbuPerMicron]
+proc trunk_pad {loads count cell} {
   set master [[ord::get_db] findMaster $cell]
-  lassign [$load getAvgXY] found x y
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
   for {set step 0} {$step < $count} {incr step} {
     set name "clock_pad_$::trunk_pad_index"
     incr ::trunk_pad_index
-    set net [$load getNet]
+    set net [[lindex $loads 0] getNet]
     set buffer [odb::dbInst_create [block] $master $name]
     set padded [odb::dbNet_create [block] ${name}_net]
     $padded setSigType CLOCK
-    $load disconnect
-    $load connect $padded
+    foreach load $loads {
+      $load disconnect
+      $load connect $padded
+    }
     [$buffer findITerm Y] connect $padded
     [$buffer findITerm A] connect $net
     $buffer setLocation $x $y
@@ -320,9 +329,69 @@ proc trunk_pad {load count cell} {
   }
 }
 
+# The tree builder hangs most gates a level above the registers, but some on a leaf buffer beside
+# free registers, and those clock theirs a gate's delay (about 50 ps at the slow corner) after their
+# neighbours: 70 of 1,452 gates in top-cts-9, the last 60 ps of the core clock's spread. A gate
+# whose registers come more than half a delay step after the region's own percentile is moved up
+# to the net in front of its leaf buffer, once, before the leaves are padded.
+proc trunk_lift_gates {taps step percentile} {
+  estimate_parasitics -placement
+  set moves {}
+  foreach key [dict keys $taps] {
+    set tap_net [dict get $taps $key]
+    set arrivals [lsort -real [trunk_arrivals $tap_net]]
+    if {[llength $arrivals] < 2} {
+      continue
+    }
+    set target [lindex $arrivals [expr {int([llength $arrivals] * $percentile / 100.0)}]]
+    set frontier [list $tap_net]
+    while {[llength $frontier] > 0} {
+      set current [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach load [$current getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] ni {A CLK}} {
+          continue
+        }
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG)} $master]} {
+          continue
+        }
+        set next [trunk_output_net $inst]
+        if {$next eq "NULL"} {
+          continue
+        }
+        if {![string match ICG* $master]} {
+          lappend frontier $next
+          continue
+        }
+        set driver [$current getFirstOutput]
+        if {$current eq $tap_net || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        set input [trunk_input_term [$driver getInst]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          continue
+        }
+        if {[trunk_mean [trunk_arrivals $next]] > $target + $step / 2.0} {
+          lappend moves [list $load [$input getNet]]
+        }
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move load parent
+    $load disconnect
+    $load connect $parent
+  }
+  puts "clock gates moved up one level: [llength $moves]"
+}
+
 # Leaf nets that come early within their region (free registers beside gated ones) get delay
-# buffers in front of their driver, up to the region's own high percentile. Every leaf is measured
-# before any buffer goes in.
+# buffers, up to the region's own high percentile. Every leaf is measured before any buffer goes
+# in. Where a leaf buffer also drives gates, the buffers go in front of its registers only: put in
+# front of the leaf buffer, they delayed the gates below it as well, which had been padded on their
+# own, and put 1,000 registers 50 to 90 ps after the rest (top-cts-10).
 proc trunk_pad_leaves {taps cell step percentile} {
   estimate_parasitics -placement
   set pads {}
@@ -333,6 +402,8 @@ proc trunk_pad_leaves {taps cell step percentile} {
       set current [lindex $frontier 0]
       set frontier [lrange $frontier 1 end]
       set registers {}
+      set register_loads {}
+      set mixed 0
       foreach load [$current getITerms] {
         if {![$load isInputSignal]} {
           continue
@@ -342,14 +413,17 @@ proc trunk_pad_leaves {taps cell step percentile} {
           set next [trunk_output_net $inst]
           if {$next ne "NULL" && [[$load getMTerm] getName] in {A CLK}} {
             lappend frontier $next
+            set mixed 1
           }
         } elseif {![[$inst getMaster] isBlock]} {
           lappend registers [get_property [trunk_pin $load] arrival_max_rise]
+          lappend register_loads $load
         }
       }
       set driver [$current getFirstOutput]
       if {[llength $registers] > 0 && $driver ne "NULL"} {
-        lappend leaves [list [trunk_mean $registers] [trunk_input_term [$driver getInst]]]
+        set loads [expr {$mixed ? $register_loads : [list [trunk_input_term [$driver getInst]]]}]
+        lappend leaves [list [trunk_mean $registers] $loads]
       }
     }
     if {[llength $leaves] < 2} {
@@ -358,17 +432,17 @@ proc trunk_pad_leaves {taps cell step percentile} {
     set means [lsort -real [lmap leaf $leaves {lindex $leaf 0}]]
     set target [lindex $means [expr {int([llength $means] * $percentile / 100.0)}]]
     foreach leaf $leaves {
-      lassign $leaf mean input
-      set count [expr {int(($target - $mean) / $step)}]
-      if {$count > 0 && $input ne "NULL"} {
-        lappend pads [list $input $count]
+      lassign $leaf mean loads
+      set count [expr {int(round(($target - $mean) / $step))}]
+      if {$count > 0 && "NULL" ni $loads} {
+        lappend pads [list $loads $count]
       }
     }
   }
   set padded 0
   foreach pad $pads {
-    lassign $pad input count
-    trunk_pad $input $count $cell
+    lassign $pad loads count
+    trunk_pad $loads $count $cell
     incr padded $count
   }
   puts "leaf delay buffers: $padded in front of [llength $pads] leaves"
@@ -416,6 +490,7 @@ proc trunk_pad_groups {what measure cell rounds} {
 # Balance of the built tree: leaves within each region, the regions, the lanes, and then the line's
 # H against the lanes' H at their roots.
 proc trunk_balance {taps lanes line_root lane_input block_insertion cell} {
+  trunk_lift_gates $taps 26.0 90
   trunk_pad_leaves $taps $cell 26.0 90
   trunk_pad_groups regions [list {} [string map [list TAPS $taps] {
     set groups {}

@@ -44,6 +44,11 @@ if {[info exists clock_trunk_clock]} {
   # the other clocks, each as a net of its own.
   source $::env(PROJECT_ROOT)/flow/scripts/clock_trunk.tcl
   trunk_split_gates $clock_gate_max_sinks $clock_gate_max_span
+
+  # The copies' enable nets now reach registers across the block. One of them, left to timing repair,
+  # had 1.9 ns of slew and -370 ps of setup at its gates after the stage (top-cts-10).
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
   estimate_parasitics -placement
   lassign [trunk_build $clock_trunk_clock $clock_trunk_levels] trunk_taps trunk_lanes trunk_line_root trunk_lane_root
   set tree_nets [lmap net [dict values $trunk_taps] {$net getName}]

@@ -32,6 +32,34 @@ proc scan_leaf_tap {net} {
   return [$net getName]
 }
 
+# the net on the first flop's scan input, found from the scan input port through buffers
+proc scan_chain_head {index members} {
+  set port [[block] findBTerm "scan_in\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return NULL
+  }
+  set frontier [list [$port getNet]]
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI" && [$inst getName] in $members} {
+          return $net
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return NULL
+}
+
 set report [open $chain_list w]
 set crossings 0
 foreach line $lines {
@@ -78,8 +106,10 @@ foreach line $lines {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  # restitch from the chain's head net to the scan output's buffer
-  set head [[[[block] findInst [lindex $members 0]] findITerm SI] getNet]
+  # Restitch from the chain's head net to the scan output's buffer. The head is found from the scan
+  # input port, since the list can come from an earlier run of this stage on another netlist.
+  set head [scan_chain_head $index $members]
+  require {$head ne "NULL"} "chain $index: no member's scan input reached from scan_in"
   # the buffer that drives the scan output from the chain's last flop, walking back from the port
   set out_buffer ""
   set net [[[block] findBTerm "scan_out\[$index\]"] getNet]
