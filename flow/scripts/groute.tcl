@@ -11,6 +11,59 @@ source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/scan_enable.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 
+# Sign-off holds register and SRAM clock pins to a slew limit at the typical corner, which the flow
+# does not load. The slow corner's slew is about 1.5 times the typical one there, so a leaf driver
+# is sized up, a step a round, while any of its register pins reads over the given slew (ps) at the
+# slow corner.
+proc repair_clock_sinks {limit parasitics} {
+  set ladder {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24 ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -$parasitics
+    set drivers [dict create]
+    set pins 0
+    foreach inst [[block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(SDFH|DFF|fake)} $master]} {
+        continue
+      }
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || ![regexp -nocase {clk} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        if {[llength [get_property $pin clocks]] == 0} {
+          continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set driver [[$term getNet] getFirstOutput]
+        if {$slew > $limit && $driver ne "NULL"} {
+          dict set drivers [[$driver getInst] getName] 1
+          incr pins
+        }
+      }
+    }
+    set sized 0
+    foreach name [dict keys $drivers] {
+      set inst [[block] findInst $name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} {
+        continue
+      }
+      set step [lsearch $ladder $size]
+      set next [lindex $ladder [expr {$step + 1}]]
+      if {$step < 0 || $next eq "" || [string range $next 0 2] ne [string range $size 0 2]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $next$suffix]
+      incr sized
+    }
+    puts "clock sinks over $limit ps: $pins pins, [dict size $drivers] drivers, $sized sized up"
+    if {$sized == 0} {
+      break
+    }
+  }
+}
+
 # Signal nets use the level's layers. Trunk nets (clock nets that drive no register, gate or macro
 # clock pin) are held to the trunk layers; global routing tells them apart by itself.
 # The tree builder gives its root nets double spacing. A level that can't afford it drops the rule.
@@ -34,6 +87,9 @@ report_tns
 # groute_repair to 0 goes on to detailed routing with the tree stage's repair alone.
 if {![info exists groute_repair] || $groute_repair} {
   global_route -start_incremental
+  if {[info exists clock_sink_slew]} {
+    repair_clock_sinks $clock_sink_slew global_routing
+  }
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   repair_scan_enable
