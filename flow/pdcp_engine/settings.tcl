@@ -96,9 +96,10 @@ set trunk_double_spacing 0
 
 # Register clock pins must stay under 60 ps of slew at TT. On top-cts-11, with placement estimates,
 # 703 of 25,629 were over it, and the same pins read 0.65 to 0.81 times their SS slew at TT; none
-# over 60 ps at TT was under 80 ps at SS. Leaf drivers are sized up at global route until no
-# register pin reads over 75 ps at SS.
-set clock_sink_slew 75
+# over 60 ps at TT was under 80 ps at SS. Global routing read more: 7,719 pins over 75 ps at SS,
+# where placement estimates had 4,604 over 75 ps and 8,398 over 70 ps. Leaf drivers are sized up,
+# before global routing, until no register pin reads over 70 ps at SS with placement estimates.
+set clock_sink_slew 70
 
 # Repair on global-route parasitics, with the nets of every move rerouted. On the first tops it made
 # no progress past its first iteration in 20 minutes, twice, with setup missed by 365 ps. On the own

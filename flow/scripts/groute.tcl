@@ -14,11 +14,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t
 # Sign-off holds register and SRAM clock pins to a slew limit at the typical corner, which the flow
 # does not load. The slow corner's slew is about 1.5 times the typical one there, so a leaf driver
 # is sized up, a step a round, while any of its register pins reads over the given slew (ps) at the
-# slow corner.
-proc repair_clock_sinks {limit parasitics} {
+# slow corner. It runs with placement estimates before global routing: cells swapped between global
+# routing and the repair left the resizer with stale parasitics, and it stopped with EST-0104.
+proc repair_clock_sinks {limit} {
   set ladder {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24 ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
   for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -$parasitics
+    estimate_parasitics -placement
     set drivers [dict create]
     set pins 0
     foreach inst [[block] getInsts] {
@@ -64,6 +65,12 @@ proc repair_clock_sinks {limit parasitics} {
   }
 }
 
+if {[info exists clock_sink_slew]} {
+  repair_clock_sinks $clock_sink_slew
+  detailed_placement -max_displacement {1000 200}
+  estimate_parasitics -placement
+}
+
 # Signal nets use the level's layers. Trunk nets (clock nets that drive no register, gate or macro
 # clock pin) are held to the trunk layers; global routing tells them apart by itself.
 # The tree builder gives its root nets double spacing. A level that can't afford it drops the rule.
@@ -87,9 +94,6 @@ report_tns
 # groute_repair to 0 goes on to detailed routing with the tree stage's repair alone.
 if {![info exists groute_repair] || $groute_repair} {
   global_route -start_incremental
-  if {[info exists clock_sink_slew]} {
-    repair_clock_sinks $clock_sink_slew global_routing
-  }
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 10 -cap_margin 10
   repair_scan_enable
