@@ -218,6 +218,16 @@ the SRAMs' typical-only model are estimates.
      -
      - lane 96.7% / 85%, top 90% / 100% of mutants caught
      - :doc:`mutants-3`
+   * - mutants-4
+     - pdcp_engine
+     - k-induction of the two surviving mutants against the RTL
+     -
+     -
+     -
+     -
+     -
+     - SRAM read flag equivalent where its data is used; lane phase gate not proved
+     - :doc:`mutants-4`
    * - top-grid-2
      - pdcp_engine
      - grid stage and static analysis on the top-signoff-1 cells
