@@ -106,3 +106,8 @@ set clock_sink_slew 70
 # trunk global routing read -109.6 ps on 166 endpoints, and the repair there met setup in a few
 # minutes after 20 minutes of slew repair (top-groute-6).
 set groute_repair 1
+
+# The reroute at the end of that repair put one 110 um net of the gather engine on 363 um of M2 and
+# M3 guides, and setup went from +1.1 to -140 ps (top-groute-7). A second pass repairs on the final
+# routes.
+set groute_repair_passes 2

@@ -56,6 +56,9 @@ proc repair_clock_sinks {limit} {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $next$suffix]
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        lappend ::clock_sinks_resized $inst
+      }
       incr sized
     }
     puts "clock sinks over $limit ps: $pins pins, [dict size $drivers] drivers, $sized sized up"
@@ -65,9 +68,18 @@ proc repair_clock_sinks {limit} {
   }
 }
 
+# The tree's cells are FIRM, so the legalizer leaves them in place: sized up, 81 of them overlapped
+# their neighbours and detailed routing stopped on the placement check (top-groute-7).
 if {[info exists clock_sink_slew]} {
+  set clock_sinks_resized {}
   repair_clock_sinks $clock_sink_slew
+  foreach inst $clock_sinks_resized {
+    $inst setPlacementStatus PLACED
+  }
   detailed_placement -max_displacement {1000 200}
+  foreach inst $clock_sinks_resized {
+    $inst setPlacementStatus FIRM
+  }
   estimate_parasitics -placement
 }
 
@@ -92,19 +104,32 @@ report_tns
 
 # Repair with global-route parasitics, rerouting only what changed. A level that sets
 # groute_repair to 0 goes on to detailed routing with the tree stage's repair alone.
+# The reroute at the end of a pass can move repaired nets onto long M2 and M3 detours. A level that
+# sets groute_repair_passes repairs timing again on the final routes while setup is missed.
 if {![info exists groute_repair] || $groute_repair} {
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_scan_enable
-  read_mode func
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-  if {$tree_hold_repair} {
-    repair_hold_both_modes $hold_margin -global_routing
+  set passes [expr {[info exists groute_repair_passes] ? $groute_repair_passes : 1}]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    global_route -start_incremental
+    if {$pass == 0} {
+      unset_case_analysis [get_ports scan_en]
+      repair_design -slew_margin 10 -cap_margin 10
+      repair_scan_enable
+      read_mode func
+    }
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+    if {$tree_hold_repair} {
+      repair_hold_both_modes $hold_margin -global_routing
+    }
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts "global route repair pass $pass: worst setup $setup"
+    if {$setup >= 0} {
+      break
+    }
   }
-  detailed_placement -max_displacement {1000 200}
-  global_route -end_incremental -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_repair.rpt
 }
 
 estimate_parasitics -global_routing
