@@ -74,7 +74,7 @@ from a report, a review or a failing test, and coverage runs in CI from here on.
 
 The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with
 slang, Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the project's
-sign-off. `make model` also needs Debian's `rumur`.
+sign-off. `make model` also needs Debian's `rumur`, and the mutant proofs need SymbiYosys (`sby`).
 
 | Command | What it does |
 |---|---|
@@ -87,6 +87,7 @@ sign-off. `make model` also needs Debian's `rumur`.
 | `make measure`, `make check-scan-top`, `make check-xprop-top` | the own checks: utilization, channels, SLVT share, trunk wire by layer, reserved tracks, skew and flat timing across the hierarchy, scan shift, four-state reset |
 | `make model` | the Murphi models of the ordering rules |
 | `tests/unit/*/run.sh` | the unit benches of the lane cores, the lane, the fabric side and the data path |
+| `tests/formal/mutant_equivalence.sh [PATCH...]` | k-induction of a mutant patch against the RTL (by default the two surviving top mutants); ends `FORMAL FAIL` while the lane's phase-gate mutant is not proved (runs/mutants-4.rst) |
 
 The flow's stages are synthesis, floorplan, power grid, placement, clock tree, global route,
 detailed route, ECO and final, each saving a database. `build/` may be a link to a cache folder;
