@@ -338,6 +338,66 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 88,255 um2 of cells
      - :doc:`top-cts-7`
+   * - top-groute-6
+     - pdcp_engine
+     - global route of top-cts-9 with repair
+     - -4.3
+     - -10
+     - +4.7
+     - 0
+     - not routed
+     - 2,886 slew and 239 hold buffers added
+     - :doc:`top-cts-10`
+   * - top-place-5
+     - pdcp_engine
+     - floorplan, grid and placement on lane-signoff-5's views
+     - +1.0
+     - 0
+     - -26.7 before the tree
+     - not routed
+     - not routed
+     - 87,255 um2 of cells
+     - :doc:`top-cts-10`
+   * - top-cts-10
+     - pdcp_engine
+     - clock stage with gates lifted off late leaves
+     - -370.5
+     - -1,721
+     - +9.7
+     - not routed
+     - not routed
+     - core registers clocked 424 to 566 ps
+     - :doc:`top-cts-10`
+   * - top-cts-11
+     - pdcp_engine
+     - clock stage, leaf delay in front of registers only
+     - +0.07
+     - 0
+     - +9.7, after 3,638 hold buffers
+     - not routed
+     - not routed
+     - core registers clocked 424 to 497 ps
+     - :doc:`top-cts-10`
+   * - top-groute-7
+     - pdcp_engine
+     - clock-pin sizing, global route and one repair pass
+     - -140.0
+     - -13,779
+     - +8.1
+     - 0
+     - not routed
+     - 552 clock drivers sized up
+     - :doc:`top-cts-10`
+   * - top-groute-8
+     - pdcp_engine
+     - as top-groute-7, sized cells legalized, two repair passes
+     - +0.015
+     - 0
+     - +9.05
+     - 0
+     - not routed
+     - 2,840 slew and 292 hold buffers added
+     - :doc:`top-cts-10`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

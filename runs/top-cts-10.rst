@@ -137,3 +137,18 @@ the legalizer left them in place. The stage now frees the sized cells for legali
 them FIRM again. For this run the saved database was legalized by a one-off script, with all 3,803
 FIRM cells freed (20.7 um of displacement in all, 1.0 um at most), before ``make`` went on to
 detailed routing (top-route-2).
+
+Two repair passes (top-groute-8)
+--------------------------------
+
+The stage with both fixes (commit ``d55c1e2``) ran on the same top-cts-11 database outside
+``build/``, at 6 threads, while top-route-2 held 8. The clock-pin sizing gave the same 502 and 50
+drivers, the legalizer placed them, and global routing, again with no overflow (29.65%), read
+-193.6 ps before the repair. The first pass ended at -19.3 ps after its reroute, the second at
++0.015 ps, with +9.05 ps hold and no negative slack left, 60 minutes in all::
+
+    global route repair pass 0: worst setup -19.27980005577136
+    global route repair pass 1: worst setup 0.014988010892328749
+
+This is the database kind that the next detailed route starts from. ``make`` builds it at 8 threads,
+so its figures will differ a little from this trial's.
