@@ -22,19 +22,23 @@ which still has 281 um of wire on M2 to M4 beside the tree buffers' pins (514 um
 lane-signoff-4).
 
 The top is **not signed off**. Its last routed layout (top-signoff-1) was judged before this pass.
-It has since been synthesized again with its registers kept (its size now passes), placed on the
-lanes' closed abstract with its logic out of the strips around the lanes (+3.3 ps setup at
-placement), and given a clock trunk of its own: an H-tree placed by script along the west column
-and the south band, with the tree builder working only below its taps, and clock gates split and
-sized so that none has a tree below it (top-cts-7 to top-cts-9). The core registers are now clocked
-at 420 to 538 ps (top-cts-9) in place of 514 to 662 ps, and the clock stage needs 3,676 hold buffers in place of
-17,341. Most of those (about 2,200) sit behind the AXI and command input ports, whose hold budget
-counts from the mean fabric clock arrival. Global routing of that build has no overflow, at -110 ps
-setup (top-groute-5). The top has not been routed in detail since, and it must be built again on the lane's next
-views. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (see
-below). Of our own checks, the scan shift, four-state, utilization, channel, SLVT and
-reserved-track checks pass on the lane; the trunk checks of both levels, the top's reserved-track
-check and the skew across the hierarchy fail on the last routed top.
+It has since been built again by `make` on the views and GDS that lane-signoff-5 judged, with its
+registers kept in synthesis and its logic out of the strips around the lanes, and with a clock
+trunk of its own: an H-tree placed by script along the west column and the south band, the tree
+builder working only below its taps, clock gates split, sized and lifted off late leaves, and
+leaf delay buffers in front of the registers that come early (top-cts-11). The core registers are
+clocked at 424 to 497 ps (placement parasitics, SS) in place of 514 to 662 ps with the tree
+builder's own tree, and the clock stage needs 3,638 hold buffers in place of 17,341, about 2,200
+of them behind the AXI and command input ports, whose hold budget counts from the mean fabric clock
+arrival. Leaf drivers are sized up before global routing so that register clock pins stay under
+the 60 ps limit at TT, and global routing repairs timing in two passes: a trial of that stage ends
+at +0.015 ps setup and +9.05 ps hold with no overflow (top-groute-8). The top being routed in
+`build/` (top-route-2) started from the stage's one-pass form, at -140 ps, and the top has not been
+extracted, given an ECO round or judged by the command since top-signoff-1. Every open item stands
+in `signoff/pending` with its figure and cause. The RTL is frozen (see below). Of our own checks,
+the scan shift, four-state, utilization, channel, SLVT and reserved-track checks pass on the lane;
+the trunk checks of both levels, the top's reserved-track check and the skew across the hierarchy
+fail on the last routed top.
 
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
 figure names the run record it comes from, in the commit that added that record. Figures before
@@ -44,8 +48,8 @@ typical-only model are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 943 ps, every mode and corner | +5.1 ps setup at SS, +10.0 ps hold at FF, extracted | lane-signoff-5 |
-| Core and fabric clocks, top | 943 ps and 1250 ps | routed, no ECO round: setup -236.9 ps at SS, hold -102.1 ps at FF: **missed**; rebuilt top on its own clock trunk (not routed): +0.9 ps setup after the clock stage with 3,676 hold buffers, -109.6 ps at global route | top-signoff-1, top-cts-9, top-groute-5 |
-| Clock skew across the hierarchy | 100 ps | 208.0 ps at SS, 182.7 ps at FF over every register and macro of the flattened block: **missed**; the lane alone 48.4 ps (lane-signoff-5); on the top's own trunk (placement parasitics, not routed) the core registers span 415 to 522 ps and the lanes' registers about 420 to 470 ps at SS | top-signoff-1, lane-signoff-5, top-cts-7 |
+| Core and fabric clocks, top | 943 ps and 1250 ps | routed, no ECO round: setup -236.9 ps at SS, hold -102.1 ps at FF: **missed**; rebuilt top (not yet routed to the end): +0.07 ps setup after the clock stage with 3,638 hold buffers, +0.015 ps setup and +9.05 ps hold after global routing with two repair passes | top-signoff-1, top-cts-11, top-groute-8 |
+| Clock skew across the hierarchy | 100 ps | 208.0 ps at SS, 182.7 ps at FF over every register and macro of the flattened block: **missed**; the lane alone 48.4 ps (lane-signoff-5); on the rebuilt top's own trunk (placement parasitics, not routed) the core registers span 424 to 497 ps and the lanes' registers about 450 ps at SS | top-signoff-1, lane-signoff-5, top-cts-11 |
 | Slew, capacitance, fanout | Liberty's limits | lane: none over; top: 4,134 pins over (no ECO round): **missed** | lane-signoff-4, top-signoff-1 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | bench `+test=workload` |
 | S-boxes per round | 8 to 16 | 16; 8 misses 943 ps by 383 ps in the AES unit | lane-synth-1 |
