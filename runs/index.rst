@@ -398,6 +398,16 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 2,840 slew and 292 hold buffers added
      - :doc:`top-cts-10`
+   * - top-route-2
+     - pdcp_engine
+     - detailed route of top-groute-7, own extraction
+     - -140.9
+     - -14,266
+     - -7.6
+     - 0
+     - 0 markers
+     - trunk off M6/M7 1,136 um; reserved tracks clear
+     - :doc:`top-cts-10`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

@@ -152,3 +152,38 @@ drivers, the legalizer placed them, and global routing, again with no overflow (
 
 This is the database kind that the next detailed route starts from. ``make`` builds it at 8 threads,
 so its figures will differ a little from this trial's.
+
+Detailed route of top-groute-7 (top-route-2)
+--------------------------------------------
+
+``make`` routed the one-pass database of top-groute-7 in detail at 8 threads, alone on the machine
+but for the global-route trial: 1 h 54 min, 31.0 GB at its peak, 50,000 markers after the first
+pass, 6,393 after the first optimization, none after the fourth, and no antenna violation. Its own
+extraction (``flow/scripts/extract.tcl``) read in a session with both corners gives -140.9 ps setup
+(TNS -14,266 ps) and -7.6 ps hold, as its global route foretold. The database is not carried on:
+``make`` builds the top again from the two-pass global route.
+
+The trunk and reserved-track checks were run on it (``make measure-trunk-top
+measure-reserved-top MEASURE_TOP_DB=build/pdcp_engine/5_route.odb``). With the trunk guides the
+wire off M6 and M7 outside pin access fell from 9,680 um (top-signoff-1) to 1,136 um, against
+10,543 um on M6 and M7, so the check still fails::
+
+    layer     wire_um    vias  pin_access  outside_shapes  outside_um
+    M2         502.96       0       11289             703      177.46  (not permitted)
+    M3         820.70       0        9018            2400      710.74  (not permitted)
+    M4         358.89       0        5349             545       99.65  (not permitted)
+    M5         220.25       0        4011            1573      148.60  (not permitted)
+    M6        5552.00       0           0               0        0.00
+    M7        4991.07       0           0               0        0.00
+
+No wire lies on the 1,890 reserved M7 tracks, and no M6 wire over a lane is off the lane's reserved
+tracks, so the reserved-track check passes on this layout::
+
+    pass 0 of 1890 reserved M7 tracks occupied
+    pass 0 M6 shapes over a pdcp_lane off its reserved tracks
+    RESERVED TRACKS PASS
+
+.. image:: top-route-2.png
+
+Not run on this database: ECO rounds, the final stage, GDS, the command, and the skew, flat timing,
+clock slew and scan shift checks.
