@@ -32,9 +32,10 @@ builder's own tree, and the clock stage needs 3,638 hold buffers in place of 17,
 of them behind the AXI and command input ports, whose hold budget counts from the mean fabric clock
 arrival. Leaf drivers are sized up before global routing so that register clock pins stay under
 the 60 ps limit at TT, and global routing repairs timing in two passes: a trial of that stage ends
-at +0.015 ps setup and +9.05 ps hold with no overflow (top-groute-8). The top being routed in
-`build/` (top-route-2) started from the stage's one-pass form, at -140 ps, and the top has not been
-extracted, given an ECO round or judged by the command since top-signoff-1. Every open item stands
+at +0.015 ps setup and +9.05 ps hold with no overflow (top-groute-8). The top routed in this
+pass (top-route-2) started from the stage's one-pass form and reads -140.9 ps on its own
+extraction. It routed with no marker and clears the reserved tracks, but is not carried on, and
+no top has been given an ECO round or judged by the command since top-signoff-1. Every open item stands
 in `signoff/pending` with its figure and cause. The RTL is frozen (see below). Of our own checks,
 the scan shift, four-state, utilization, channel, SLVT and reserved-track checks pass on the lane;
 the trunk checks of both levels, the top's reserved-track check and the skew across the hierarchy
@@ -61,8 +62,8 @@ typical-only model are estimates.
 | Outline | 2:1 | 483.84 x 241.92 um, lanes 98.496 x 172.8 um | runs/index.rst (RTL freeze) |
 | Channels between lanes | at most 12 um | 5.184 um | top-place-2 (floorplan check) |
 | SLVT share | at most 35% | lane 0.42%, top 0.63% of 119,550 cells (routed) | lane-signoff-5, top-signoff-1 |
-| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 281 um on M2 to M4 beside pin access, 5,161 um on M5 and M6 (514 um before the trunk guides); top: 9,680 um on M2 to M5, 32,472 um on M6 and M7: **missed** | lane-signoff-5, lane-signoff-4, top-signoff-1 |
-| Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks, 8 M6 shapes over the lanes off their tracks: **missed** (the lanes' abstract now closes those tracks) | lane-signoff-5, top-signoff-1 |
+| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 281 um on M2 to M4 beside pin access, 5,161 um on M5 and M6 (514 um before the trunk guides); top: 9,680 um on M2 to M5 on its last routed layout, 1,136 um against 10,543 um on M6 and M7 on the rebuilt top (routed, not carried on): **missed** | lane-signoff-5, lane-signoff-4, top-signoff-1, top-route-2 |
+| Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: 8 M6 shapes over the lanes off their tracks on its last routed layout: **missed**; none off the lanes' tracks and none on the 1,890 reserved M7 tracks on the rebuilt top (routed, not carried on) | lane-signoff-5, top-signoff-1, top-route-2 |
 | Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 4.58% and 4.71%: **missed**, on the strengthened grid an estimated 0.37% and 0.58% (not yet built into a layout) | lane-signoff-4, top-signoff-1, top-grid-2 |
 | RTL against netlist | proved | lane: passes on the final netlist; top: open in its last routed run, its synthesis now keeps registers as the lane's does | lane-signoff-4, top-signoff-1 |
 | Coverage | 90% of lines and branches | top 99.93% and 99.94%, lane 100% and 100% with its unit bench | mutants-3, lane-signoff-4 |
