@@ -40,7 +40,110 @@ foreach line [split $annotation \n] {
 }
 require {$section ne "" && [llength $missing] == 0} "[llength $missing] loaded drivers without parasitics [lrange $missing 0 4]"
 
-write_timing_model -library_name $::env(LEVEL)_$::env(VIEW_CORNER) $views/$::env(LEVEL)_$::env(VIEW_CORNER).lib
+set model $views/$::env(LEVEL)_$::env(VIEW_CORNER).lib
+write_timing_model -library_name $::env(LEVEL)_$::env(VIEW_CORNER) $model
+
+# Clock insertion delays. write_timing_model picks each clock's earliest and latest sink by its
+# latency, which for a lane is the arrival at its clock pin plus the lane's own tree (the lane
+# view's clock tree paths), but then writes the pin arrival alone: the core clock's latest came out
+# at 239.9 ps, below its earliest, 364.2 ps, where the flat block reads 506.6 ps (top-signoff-3).
+# The clock tree paths are therefore written again from this session, without derate as the model
+# is: each sink's arrival, plus the lane view's clock tree path at a lane's clock pin.
+proc block_tree_paths {path pin_name} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin_name\")" $text]
+  require {$start >= 0} "no pin $pin_name in $path"
+  set paths [dict create]
+  set rest [string range $text $start end]
+  while {[regexp -indices {timing_type : (min|max)_clock_tree_path;} $rest match]} {
+    regexp {timing_type : (min|max)_clock_tree_path;} [string range $rest {*}$match] -> kind
+    set rest [string range $rest [lindex $match 1] end]
+    require {[regexp {cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $rest -> rise]} "no rise $kind clock tree path at $pin_name in $path"
+    require {[regexp {cell_fall\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $rest -> fall]} "no fall $kind clock tree path at $pin_name in $path"
+    dict set paths $kind rise $rise
+    dict set paths $kind fall $fall
+    if {[dict size [dict get $paths]] == 2} {
+      break
+    }
+  }
+  require {[dict exists $paths min] && [dict exists $paths max]} "no clock tree paths at $pin_name in $path"
+  return $paths
+}
+set block_views [dict create]
+foreach {corner view} [split [string trim $::env(LEVEL_BLOCK_LIBS)]] {
+  if {$corner eq $::env(VIEW_CORNER)} {
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    require {[regexp {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} "\n$text" -> cell]} "no cell in $view"
+    dict set block_views $cell $view
+  }
+}
+require {[dict size $block_views] > 0} "no block view at the $::env(VIEW_CORNER) corner"
+
+unset_timing_derate
+set insertion [dict create]
+set insertion_tree [dict create]
+foreach clock [all_clocks] {
+  set clock_name [get_property $clock name]
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    set term [sta::sta_to_db_pin $pin]
+    set master [[$term getInst] getMaster]
+    set extra {min {rise 0 fall 0} max {rise 0 fall 0}}
+    if {[dict exists $block_views [$master getName]]} {
+      set view [dict get $block_views [$master getName]]
+      set key "$view [[$term getMTerm] getName]"
+      if {![dict exists $insertion_tree $key]} {
+        dict set insertion_tree $key [block_tree_paths $view [[$term getMTerm] getName]]
+      }
+      set extra [dict get $insertion_tree $key]
+    }
+    foreach edge {rise fall} {
+      foreach kind {min max} {
+        set arrival [get_property $pin arrival_${kind}_$edge]
+        if {$arrival eq "" || abs($arrival) > 1e9} {
+          continue
+        }
+        # a fall arrival counts from the clock's fall edge, half a period in (the SDC's clocks have
+        # the default waveform)
+        set edge_time [expr {$edge eq "fall" ? [get_property $clock period] / 2.0 : 0.0}]
+        set value [expr {$arrival - $edge_time + [dict get $extra $kind $edge]}]
+        if {![dict exists $insertion $clock_name $kind $edge] ||
+            ($kind eq "min" && $value < [dict get $insertion $clock_name $kind $edge]) ||
+            ($kind eq "max" && $value > [dict get $insertion $clock_name $kind $edge])} {
+          dict set insertion $clock_name $kind $edge $value
+        }
+      }
+    }
+  }
+}
+set channel [open $model]
+set text [read $channel]
+close $channel
+foreach clock_name [dict keys $insertion] {
+  set start [string first "pin(\"$clock_name\")" $text]
+  require {$start >= 0} "no clock pin $clock_name in the model"
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+    require {$at >= 0} "no $kind clock tree path at $clock_name in the model"
+    foreach edge {rise fall} {
+      set head [string first "cell_$edge\(scalar\) \{" $text $at]
+      set open [string first {values("} $text $head]
+      set close [string first {")} $text [expr {$open + 8}]]
+      require {$head >= 0 && $open >= 0 && $close > $open} "no $edge $kind clock tree path value at $clock_name in the model"
+      set old [string range $text [expr {$open + 8}] [expr {$close - 1}]]
+      set new [format %.5f [dict get $insertion $clock_name $kind $edge]]
+      set text [string replace $text [expr {$open + 8}] [expr {$close - 1}] $new]
+      puts "timing model: $clock_name $kind clock tree path $edge $old -> $new ps"
+    }
+  }
+}
+set channel [open $model w]
+puts -nonewline $channel $text
+close $channel
+
 if {$::env(VIEW_CORNER) ne "slow"} {
   exit
 }
