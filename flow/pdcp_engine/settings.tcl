@@ -121,12 +121,24 @@ set eco_reroute_signals 1
 # flow inserts none, and nine handshake and reset ports met logic directly (top-signoff-2).
 set eco_buffer_ports 1
 
-# Each ECO round delays the clock cells of the registers whose late arrival at SS lies more than this
-# many ps before the latest sink of the core clock (flow/scripts/clock_floor.tcl), 90 against the
-# 105 that the 100 ps limit on mean arrivals is in late terms: routed, the top's earliest registers
-# came 40 ps before the tree stage's figure (top-signoff-2).
-# set eco_clock_floor_window 90   (off until clock_floor.tcl is sorted out)
-# The lanes' latest register clock arrival after their pin at SS with the late derate: the flat
-# block read 283 to 288 ps as the mean of early and late over the four lanes (top-signoff-2),
-# 288 x 1.05 late
-# set eco_block_latest 302
+# Each ECO round delays the clock cells of the registers whose arrival at SS without derate lies
+# more than this many ps before the latest sink of the core clock (flow/scripts/clock_floor.tcl), 90
+# against the 100 ps limit on the spread of mean arrivals: routed, the top's earliest registers came
+# 40 ps before the tree stage's figure (top-signoff-2) and the block spread read 126.5 ps at SS
+# (top-signoff-3), the top's own registers from 380.4 ps and the lanes' to 506.8 ps.
+set eco_clock_floor_window 90
+# The lanes' latest register clock arrival after their pin at SS without derate: 261.7 to 266.9 ps
+# over the four lanes on top-signoff-3, their flat latest arrival less their pin's late arrival
+# divided by the late derate.
+set eco_block_latest 267
+# the functional SDC's late derate, by which the floor divides the latest arrivals
+set eco_clock_late_derate 1.05
+
+# Each ECO round sizes up the leaf drivers of register clock pins over this slew (ps) at SS on the
+# extraction. Sign-off's limit is 60 ps at TT, and 72 pins read up to 83.9 ps there after the
+# placement-estimate repair at global routing (top-signoff-3); those pins read 0.65 to 0.81 times
+# their SS slew at TT (top-cts-11).
+set eco_clock_sink_slew 70
+
+# Each ECO round repairs hold in shift mode as well as in the functional mode.
+set eco_shift_hold 1

@@ -4,22 +4,54 @@
 # the routed database's extraction, every clock cell whose registers lie wholly or partly below
 # the floor (the latest sink of the clock less the window) gets delay buffers in front of its clock
 # input, as many as fit below the latest sink. A hardened block's latest register is its pin
-# arrival plus block_latest ps, its own tree's latest insertion at the slow corner with the late
-# derate. One
-# round: the new nets have no parasitics until the next extraction, so the next round reads them.
+# arrival plus block_latest ps, its own tree's latest insertion at the slow corner without derate.
+# One round: the new nets have no parasitics until the next extraction, so the next round reads them.
 
-# With both corners loaded a pin's latest arrival is the slow corner's, with the late derate, and its
-# earliest the fast corner's, so the floor works on latest arrivals alone.
+# With both corners loaded a pin's latest arrival is the slow corner's with the late derate, and its
+# earliest the fast corner's with the early one. The skew limit is judged on the mean of early and
+# late arrivals at the slow corner, which is the arrival without derate, so the floor works on the
+# latest arrival divided by the late derate (clock_floor_late_derate, the mode SDC's -late value).
+# Read as the latest arrival alone, the floor sat 38 ps above the arrivals that the limit reads.
 proc clock_floor_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq "" || $late < -1e9} {
+    return ""
+  }
+  return [expr {$late / $::clock_floor_late_derate}]
+}
+
+# earliest and latest arrival over the level's own registers of a clock, and how many have one
+proc clock_floor_spread {clock_name} {
+  set low ""
+  set high ""
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    set term [sta::sta_to_db_pin $pin]
+    if {[[[$term getInst] getMaster] isBlock] && ![string match fake* [[[$term getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrival [clock_floor_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    incr count
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
+  }
+  return [list $low $high $count]
 }
 
 proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
   set sinks [dict create]
   set latest ""
+  lassign [clock_floor_spread $clock_name] before_low before_high before_count
   foreach pin [all_registers -clock_pins -clock $clock_name] {
     set arrival [clock_floor_arrival $pin]
-    if {$arrival eq "" || $arrival < -1e9} {
+    if {$arrival eq ""} {
       continue
     }
     set term [sta::sta_to_db_pin $pin]
@@ -30,7 +62,7 @@ proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
       set high $arrival
       set driver [[$term getNet] getFirstOutput]
       if {$driver ne "NULL"} {
-        dict lappend sinks [[$driver getInst] getName] $arrival
+        dict lappend sinks [[$driver getInst] getName] [list $arrival [get_full_name $pin]]
       }
     }
     if {$latest eq "" || $high > $latest} {
@@ -45,9 +77,11 @@ proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
   set delayed 0
   set added 0
   set index 0
-  dict for {name arrivals} $sinks {
-    set low [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
+  set probes {}
+  dict for {name entries} $sinks {
+    set entries [lsort -real -index 0 $entries]
+    set low [lindex $entries 0 0]
+    set high [lindex $entries end 0]
     if {$low >= $floor} {
       continue
     }
@@ -80,8 +114,34 @@ proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
       incr index
       incr added
     }
+    lappend probes [list [lindex $entries 0 1] $low]
     incr delayed
   }
   puts [format "clock floor: latest sink %.1f ps, floor %.1f ps; %d clock cells delayed by %d buffers" $latest $floor $delayed $added]
+  # The timing must see the new cells: the new nets have no parasitics yet, but each buffer's own
+  # delay moves the delayed registers up. A delayed register whose arrival did not rise stops the
+  # round.
+  if {$added > 0} {
+    lassign [clock_floor_spread $clock_name] after_low after_high after_count
+    puts [format "clock floor: own registers %.1f to %.1f ps before, %.1f to %.1f ps after (%d registers)" \
+      $before_low $before_high $after_low $after_high $after_count]
+    set unmoved 0
+    set rise 0.0
+    foreach probe $probes {
+      lassign $probe pin low
+      set now [clock_floor_arrival [get_pins $pin]]
+      if {$now eq "" || $now < $low + 1.0} {
+        incr unmoved
+      } else {
+        set rise [expr {$rise + $now - $low}]
+      }
+    }
+    puts [format "clock floor: %d delayed registers read again, %d did not move, mean rise %.1f ps" \
+      [llength $probes] $unmoved [expr {[llength $probes] > $unmoved ? $rise / ([llength $probes] - $unmoved) : 0}]]
+    if {$unmoved > 0 || $after_count != $before_count} {
+      puts "clock floor: the timing did not see the inserted buffers"
+      exit 1
+    }
+  }
   return $added
 }

@@ -14,6 +14,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/scan_enable.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/port_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/clock_floor.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/clock_sinks.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_BUILD)/$eco_input.spef
@@ -42,8 +43,19 @@ if {[info exists eco_buffer_ports] && $eco_buffer_ports} {
     unset_case_analysis [get_ports test_mode]
   }
 }
+# Where the level asks for it, leaf clock drivers are sized up on the extraction while a register
+# clock pin reads over eco_clock_sink_slew ps at the slow corner (clock_sinks.tcl). Sized tree cells
+# leave FIRM, so that legalization can move them off their neighbours.
+if {[info exists eco_clock_sink_slew]} {
+  set clock_sinks_resized {}
+  repair_clock_sinks $eco_clock_sink_slew extracted
+  foreach inst $clock_sinks_resized {
+    $inst setPlacementStatus PLACED
+  }
+}
 # Where the level asks for it, the early clock branches are delayed up to the floor (clock_floor.tcl).
 if {[info exists eco_clock_floor_window]} {
+  set clock_floor_late_derate $eco_clock_late_derate
   clock_floor core_clk $eco_clock_floor_window $eco_block_latest 18.0 BUFx4_ASAP7_75t_L
 }
 unset_case_analysis [get_ports scan_en]
@@ -55,6 +67,14 @@ foreach corner {slow fast} {
 }
 repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin
+# Where the level asks for it, hold in shift mode too, on the same extraction: the clock floor
+# delays registers that scan paths leave from and arrive at, and the top's flat shift hold read
+# -0.5 ps at the fast corner after two rounds that repaired the functional mode alone (top-signoff-3).
+if {[info exists eco_shift_hold] && $eco_shift_hold} {
+  read_mode shift
+  repair_timing -hold -hold_margin $hold_margin
+  read_mode func
+}
 set touched {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]

@@ -122,7 +122,16 @@ if {![info exists groute_repair] || $groute_repair} {
       repair_hold_both_modes $hold_margin -global_routing
     }
     detailed_placement -max_displacement {1000 200}
-    global_route -end_incremental -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_repair.rpt
+    # The incremental reroute routes the changed nets only, with few iterations. On top-groute-10 the
+    # second pass changed 12 cells and its reroute ended with congestion (GRT-0116), where the full
+    # route had converged. A congested incremental route is therefore followed by a full one.
+    set report $::env(LEVEL_BUILD)/reports/5_route_congestion_repair_$pass.rpt
+    file delete -force $report
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    if {[file exists $report] && [file size $report] > 0} {
+      puts "global route repair pass $pass: the incremental reroute left congestion ($report), routing again in full"
+      global_route -congestion_iterations 100 -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_full_$pass.rpt -verbose
+    }
     estimate_parasitics -global_routing
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     puts "global route repair pass $pass: worst setup $setup"
