@@ -558,6 +558,16 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 1,426 slew buffers, 263 hold buffers in the first pass
      - :doc:`top-place-6`
+   * - top-groute-11
+     - pdcp_engine
+     - global routing on top-cts-12, two repair passes, last reroute allowed to end congested
+     - -170.8 first route, -0.25 saved
+     - -0.25 saved
+     - +10.0
+     - congestion in the second pass's reroute (GRT-0115, size not reported); a full route of the same netlist had none but read -105.2 ps
+     - not routed
+     - 1,426 slew, 1,235 scan-enable and 268 hold buffers
+     - :doc:`top-groute-11`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

@@ -11,68 +11,13 @@ source $::env(PROJECT_ROOT)/flow/scripts/padding.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/scan_enable.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 
-# Sign-off holds register and SRAM clock pins to a slew limit at the typical corner, which the flow
-# does not load. The slow corner's slew is about 1.5 times the typical one there, so a leaf driver
-# is sized up, a step a round, while any of its register pins reads over the given slew (ps) at the
-# slow corner. It runs with placement estimates before global routing: cells swapped between global
-# routing and the repair left the resizer with stale parasitics, and it stopped with EST-0104.
-proc repair_clock_sinks {limit} {
-  set ladder {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24 ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-  for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set drivers [dict create]
-    set pins 0
-    foreach inst [[block] getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(SDFH|DFF|fake)} $master]} {
-        continue
-      }
-      foreach term [$inst getITerms] {
-        if {![$term isInputSignal] || ![regexp -nocase {clk} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
-          continue
-        }
-        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
-        if {[llength [get_property $pin clocks]] == 0} {
-          continue
-        }
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        set driver [[$term getNet] getFirstOutput]
-        if {$slew > $limit && $driver ne "NULL"} {
-          dict set drivers [[$driver getInst] getName] 1
-          incr pins
-        }
-      }
-    }
-    set sized 0
-    foreach name [dict keys $drivers] {
-      set inst [[block] findInst $name]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix]} {
-        continue
-      }
-      set step [lsearch $ladder $size]
-      set next [lindex $ladder [expr {$step + 1}]]
-      if {$step < 0 || $next eq "" || [string range $next 0 2] ne [string range $size 0 2]} {
-        continue
-      }
-      $inst swapMaster [[ord::get_db] findMaster $next$suffix]
-      if {[$inst getPlacementStatus] eq "FIRM"} {
-        lappend ::clock_sinks_resized $inst
-      }
-      incr sized
-    }
-    puts "clock sinks over $limit ps: $pins pins, [dict size $drivers] drivers, $sized sized up"
-    if {$sized == 0} {
-      break
-    }
-  }
-}
+source $::env(PROJECT_ROOT)/flow/scripts/clock_sinks.tcl
 
 # The tree's cells are FIRM, so the legalizer leaves them in place: sized up, 81 of them overlapped
 # their neighbours and detailed routing stopped on the placement check (top-groute-7).
 if {[info exists clock_sink_slew]} {
   set clock_sinks_resized {}
-  repair_clock_sinks $clock_sink_slew
+  repair_clock_sinks $clock_sink_slew placement
   foreach inst $clock_sinks_resized {
     $inst setPlacementStatus PLACED
   }
@@ -124,14 +69,12 @@ if {![info exists groute_repair] || $groute_repair} {
     detailed_placement -max_displacement {1000 200}
     # The incremental reroute routes the changed nets only, with few iterations. On top-groute-10 the
     # second pass changed 12 cells and its reroute ended with congestion (GRT-0116), where the full
-    # route had converged. A congested incremental route is therefore followed by a full one.
-    set report $::env(LEVEL_BUILD)/reports/5_route_congestion_repair_$pass.rpt
-    file delete -force $report
-    global_route -end_incremental -allow_congestion -congestion_report_file $report
-    if {[file exists $report] && [file size $report] > 0} {
-      puts "global route repair pass $pass: the incremental reroute left congestion ($report), routing again in full"
-      global_route -congestion_iterations 100 -congestion_report_file $::env(LEVEL_BUILD)/reports/5_route_congestion_full_$pass.rpt -verbose
-    }
+    # route had converged, and the stage saved nothing. The reroute may now end congested (GRT-0115,
+    # whose size the router does not report and for which it writes no congestion file); detailed
+    # routing then has to clear it, and the route stage's marker count judges it. A full route of
+    # the same netlist instead had no overflow but read -105.2 ps, against -0.25 ps on the
+    # incremental routes (top-groute-11).
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     puts "global route repair pass $pass: worst setup $setup"
