@@ -45,11 +45,37 @@ proc clock_floor_spread {clock_name} {
   return [list $low $high $count]
 }
 
+# The clock pins of a clock's registers and of the hardened blocks on it. A block's timing view has
+# setup and hold arcs to its clock pin but no register of its own, so all_registers may leave it out.
+proc clock_floor_pins {clock_name} {
+  set pins [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fake* [$master getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+      if {$pin ne "" && $clock_name in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
 proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
   set sinks [dict create]
   set latest ""
   lassign [clock_floor_spread $clock_name] before_low before_high before_count
-  foreach pin [all_registers -clock_pins -clock $clock_name] {
+  set blocks 0
+  foreach pin [clock_floor_pins $clock_name] {
     set arrival [clock_floor_arrival $pin]
     if {$arrival eq ""} {
       continue
@@ -58,6 +84,7 @@ proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
     set master [[$term getInst] getMaster]
     if {[$master isBlock] && ![string match fake* [$master getName]]} {
       set high [expr {$arrival + $block_latest}]
+      incr blocks
     } else {
       set high $arrival
       set driver [[$term getNet] getFirstOutput]
@@ -73,6 +100,7 @@ proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
     puts "clock floor: no sink of $clock_name has an arrival"
     exit 1
   }
+  puts "clock floor: $blocks block clock pins on $clock_name"
   set floor [expr {$latest - $window}]
   set delayed 0
   set added 0
