@@ -70,7 +70,7 @@ proc clock_floor_pins {clock_name} {
   return [dict values $pins]
 }
 
-proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
+proc clock_floor {clock_name window block_latest delay_step buffer_cell {prefix eco_clock_floor}} {
   set sinks [dict create]
   set latest ""
   lassign [clock_floor_spread $clock_name] before_low before_high before_count
@@ -130,8 +130,14 @@ proc clock_floor {clock_name window block_latest delay_step buffer_cell} {
     set box [$inst getBBox]
     for {set step 0} {$step < $count} {incr step} {
       set net [$input getNet]
-      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $buffer_cell] eco_clock_floor_buffer_$index]
-      set buffered [odb::dbNet_create [ord::get_db_block] eco_clock_floor_net_$index]
+      # Names carry the round, since a second round's first buffer would take the first round's name
+      # and dbInst_create would refuse it.
+      while {[[ord::get_db_block] findInst ${prefix}_buffer_$index] ne "NULL" || [[ord::get_db_block] findNet ${prefix}_net_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $buffer_cell] ${prefix}_buffer_$index]
+      set buffered [odb::dbNet_create [ord::get_db_block] ${prefix}_net_$index]
+      require {$buffer ne "NULL" && $buffered ne "NULL"} "clock floor: no new buffer or net ${prefix}_$index"
       $buffered setSigType CLOCK
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED

@@ -56,7 +56,7 @@ if {[info exists eco_clock_sink_slew]} {
 # Where the level asks for it, the early clock branches are delayed up to the floor (clock_floor.tcl).
 if {[info exists eco_clock_floor_window]} {
   set clock_floor_late_derate $eco_clock_late_derate
-  clock_floor core_clk $eco_clock_floor_window $eco_block_latest 18.0 BUFx4_ASAP7_75t_L
+  clock_floor core_clk $eco_clock_floor_window $eco_block_latest 18.0 BUFx4_ASAP7_75t_L eco_clock_floor_$eco_output
 }
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
