@@ -110,21 +110,36 @@ foreach line $lines {
   # input port, since the list can come from an earlier run of this stage on another netlist.
   set head [scan_chain_head $index $members]
   require {$head ne "NULL"} "chain $index: no member's scan input reached from scan_in"
-  # the buffer that drives the scan output from the chain's last flop, walking back from the port
+  # The buffer whose input the new last flop takes: walking back from the scan output port through
+  # buffers, the farthest one whose output serves the scan output's path alone. Placement's repair
+  # can put a buffer on the old last flop's output that drives both logic and the path to scan_out;
+  # re-pointing that buffer's input moved the logic onto the new last flop, and the netlist no longer
+  # matched the RTL (u_dispatcher.entry_count[2][8], top-signoff-4). Such a buffer stays.
   set out_buffer ""
   set net [[[block] findBTerm "scan_out\[$index\]"] getNet]
-  for {set depth 0} {$depth < 16 && $out_buffer eq ""} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set driver [$net getFirstOutput]
-    require {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} \
-      "chain $index: scan_out is not driven through buffers"
-    set input [[$driver getInst] findITerm A]
-    set feed [[$input getNet] getFirstOutput]
-    if {$feed ne "NULL" && [string match SDFH* [[[$feed getInst] getMaster] getName]]} {
-      set out_buffer [$driver getInst]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
     }
-    set net [$input getNet]
+    # the net's only load is the path (the port, or the buffer met before)
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    set ports [llength [$net getBTerms]]
+    if {$loads + $ports != 1} {
+      break
+    }
+    set out_buffer [$driver getInst]
+    set net [[$out_buffer findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
   }
-  require {$out_buffer ne ""} "chain $index: no buffer found before scan_out"
+  require {$out_buffer ne ""} "chain $index: no buffer before scan_out that serves the scan output alone"
 
   set previous $head
   foreach name $order {
