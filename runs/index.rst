@@ -568,6 +568,26 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 1,426 slew, 1,235 scan-enable and 268 hold buffers
      - :doc:`top-groute-11`
+   * - top-route-4
+     - pdcp_engine
+     - detailed routing of top-groute-11, then two ECO rounds (clock sinks, clock floor, hold in both modes), final
+     - -54.8 routed, -29.8 after round 1, -12.4 final (flow)
+     - -76.2 final (flow)
+     - +1.5 routed, +4.5 final (flow)
+     - 
+     - 0 after routing, 1 after round 1, 0 after round 2
+     - 1,109 and 258 cells added or resized in the rounds
+     - :doc:`top-signoff-4`
+   * - top-signoff-4
+     - pdcp_engine
+     - ``signoff run --record`` on top-route-4's GDS
+     - -12.4
+     - see record
+     - +8.1 at FF
+     - 
+     - see record
+     - equiv, rtl and one gate-level run fail (scan reorder re-pointed a buffer that fed logic); skew across the hierarchy 90.4 ps SS / 90.6 ps FF, passes
+     - :doc:`top-signoff-4`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

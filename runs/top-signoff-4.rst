@@ -75,3 +75,30 @@ Own checks on the final top
 - Reserved tracks: none of the 1,890 reserved M7 tracks occupied and no M6 shape over a lane off
   its tracks; passes. SLVT 540 of 106,921 cells (0.51%); channels 5.184 um; scan shift 64 of 64
   chains; four-state reset, no unknown value after any of the three resets: all pass.
+
+Sign-off
+--------
+
+``signoff run signoff/pdcp_engine.toml -j 12 --out build/signoff/pdcp_engine --record``, 41 min:
+SIGNOFF FAIL, 21 checks pass (grid, lvs, ir, power, macros, levels, parasitics, corners, sdc,
+constrained, routing among them); the row went to ``runs/signoff.csv``.
+
+- equiv, rtl and gatesim fail. equiv finds the register ``u_control.u_dispatcher.entry_count[2][8]``
+  different from the RTL, and the stalls bench fails on the final netlist at every seed (lane 2
+  took one of the eight PDUs that pin the round-key entries). Read stage by stage in the
+  databases: on 4_place the XNOR ``_143450_`` reads entry_count[2][8] through placement's buffer
+  ``load_slew13876``; on 5_cts that buffer's input is on ``eval_wins[3][0]``. The buffer fed both
+  logic and the path to scan_out[...] from the chain's old last flop, and the tree stage's scan
+  reorder re-pointed it to the chain's new last flop. scan_reorder.tcl now walks back from the port
+  only through buffers whose output serves the scan path alone (commit a37100e, not yet run); the
+  top must be built again from the tree stage.
+- drc: 24 markers of M7.AUX.3 (M7 may not bend) at 204.42 to 204.45, 63.80 to 63.85 um, over
+  u_lane1 near its south edge; the router reported none. Cause not read.
+- slack (open): setup -12.4 ps at SS on 10 of 54,282 endpoints (TNS -76.2 ps), the worst from the
+  key schedule's ``rdata[27]`` to ``u_lane3/rk_data[27]``; hold +8.1 ps at FF.
+- electrical (open): 7 pins over at SS, the worst wire14341/A at 428 ps and wire13791/A at 421 ps
+  (both over it before the second round as well), three clock-gate SE pins at 331 to 338 ps, and
+  u_lane1/in_data[40] at 124 ps against the lane's 120 ps.
+- clocks (open): 106 of 25,623 register clock pins over 60 ps at TT, up to 80.6 ps.
+- ir: passes, 0.32% on VDD and 0.58% on VSS (estimates: the SRAMs' power is Liberty's and the
+  stated 1.5 mW); its pending row is removed.

@@ -32,9 +32,11 @@ the hierarchy passes for the first time (90.4 ps at SS, 90.6 ps at FF), the stat
 the RTL: the tree stage's scan reorder had re-pointed a buffer that fed logic as well as the path
 to scan_out, so the dispatcher's `entry_count[2][8]` stopped feeding its own logic, and sign-off's
 equiv, rtl and one gate-level run (stalls) fail. The reorder is fixed in the flow (commit
-a37100e, not yet run), and the top must be built again from the tree stage. Setup misses, 2 pins
-are over the slew limit and register clock pins over 60 ps at TT remain (figures in the table and
-`signoff/pending`). Of our own checks on it, the skew, reserved tracks, scan shift (64 of 64),
+a37100e, not yet run), and the top must be built again from the tree stage. Sign-off also
+finds 24 markers of one M7 rule (M7 may not bend) at one spot over u_lane1, whose cause is not
+read. Setup misses by 12.4 ps on 10 endpoints, 7 pins are over the slew limit and 106 register
+clock pins are over 60 ps at TT (figures in the table and `signoff/pending`); 21 checks pass, grid,
+lvs, ir, power and macros among them. Of our own checks on it, the skew, reserved tracks, scan shift (64 of 64),
 SLVT share, channels and four-state reset pass; the flat timing (setup -15.5 ps at SS into a lane
 input register), the trunk (1,156.5 um off M6 and M7) and the top's timing model fail. Figures of
 the top come from a build with the flow of commit f76f5e1, recorded in runs/top-signoff-4.rst. The RTL is frozen (see below).
@@ -63,7 +65,7 @@ typical-only model are estimates.
 | Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 281 um on M2 to M4 beside pin access, 5,161 um on M5 and M6, three attempts missed; top: 1,156.5 um on M2 to M5 against 10,190 um on M6 and M7 (1,134.4 um on top-signoff-3, 9,680 um off them on top-signoff-1, 1,097 um with the trunk routed alone), three attempts missed: **missed** | lane-signoff-5, lane-route-4, top-signoff-4 |
 | Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks and no M6 shape over a lane off its tracks | lane-signoff-5, top-signoff-4 |
 | Top timing model against the flat block | within 10 ps (own bound) | 2,434 of 3,398 port slacks over 10 ps at slow, 1,750 at fast, up to 263 ps: **missed**; clock insertion rewritten after write_timing_model, largest difference 26.5 ps where it was 281.4 ps (same database) | top-signoff-3 |
-| Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 1.92% VDD and 1.91% VSS at the lanes' centres: **missed** (4.58% and 4.71% on top-signoff-1); 0.35% with the lanes' strap shapes in pieces (trial); estimates, as the SRAMs' power is Liberty's and the stated 1.5 mW | lane-signoff-4, top-signoff-3, top-ir-1 |
+| Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 0.32% VDD and 0.58% VSS with the lanes' strap shapes in pieces (1.92% and 1.91% on top-signoff-3, 4.58% and 4.71% on top-signoff-1); estimates, as the SRAMs' power is Liberty's and the stated 1.5 mW | lane-signoff-4, top-signoff-4 |
 | RTL against netlist | proved | lane: passes on the final netlist; top: fails on top-signoff-4 at the dispatcher's entry_count[2][8], re-pointed by the scan reorder (fixed in the flow, not yet rebuilt): **missed**; passed on top-signoff-3 | lane-signoff-4, top-signoff-4 |
 | Coverage | 90% of lines and branches | top 99.93% and 99.94%, lane 100% and 100% with its unit bench | mutants-3, lane-signoff-4 |
 | Mutants caught | 85% of 30, 70% of 20 | top 90% and 100%, lane 96.7% and 85% | mutants-3, lane-signoff-4 |
