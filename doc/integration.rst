@@ -413,7 +413,11 @@ Open items
 ----------
 
 The block is not signed off. Every item below stands in ``signoff/pending`` with its cause. The
-top's figures are those of the final top after two ECO rounds (top-signoff-3).
+top's figures are those of the final top after two ECO rounds (top-signoff-3), whose views these
+notes describe. A later build of the top on the lanes' changed views (top-signoff-4) met the skew
+limit (90.4 ps at SS, 90.6 ps at FF) and the static-drop limit, but its netlist no longer matches
+the RTL, from a fault in the flow's scan reorder that is now fixed; its views were not written, and
+the top is to be built again (``runs/top-signoff-4.rst``).
 
 .. list-table::
    :header-rows: 1
