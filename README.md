@@ -38,7 +38,7 @@ read. Setup misses by 12.4 ps on 10 endpoints, 7 pins are over the slew limit an
 clock pins are over 60 ps at TT (figures in the table and `signoff/pending`); 21 checks pass, grid,
 lvs, ir, power and macros among them. Of our own checks on it, the skew, reserved tracks, scan shift (64 of 64),
 SLVT share, channels and four-state reset pass; the flat timing (setup -15.5 ps at SS into a lane
-input register), the trunk (1,156.5 um off M6 and M7) and the top's timing model fail. Figures of
+input register), the trunk (1,156.5 um off M6 and M7) fail, and the top's timing model, last checked on top-signoff-3, fails. Figures of
 the top come from a build with the flow of commit f76f5e1, recorded in runs/top-signoff-4.rst. The RTL is frozen (see below).
 
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
