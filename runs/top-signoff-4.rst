@@ -102,3 +102,15 @@ constrained, routing among them); the row went to ``runs/signoff.csv``.
 - clocks (open): 106 of 25,623 register clock pins over 60 ps at TT, up to 80.6 ps.
 - ir: passes, 0.32% on VDD and 0.58% on VSS (estimates: the SRAMs' power is Liberty's and the
   stated 1.5 mW); its pending row is removed.
+
+After the fix
+-------------
+
+The tree stage was run again by make with the fixed reorder (top-cts-13, 8 threads, 14 min):
+setup +0.16 ps, hold +10.0 ps, 3,246 hold buffers, as on top-cts-12. The XNOR ``_143450_`` again
+reads entry_count[2][8] through ``load_slew13876``. Both netlists were written from the databases
+(4_place and 5_cts) and every input pin of every logic cell other than SI, SE and clock pins was
+traced back through buffers to its first logic driver: of 183,557 pins, 14 differ, all in seven
+pairs on the same cell (OA211 B/C, NOR2 A/B, OR4 A/D, OR3 A/B and three AOI21 A1/A2), which are
+the repair's swaps of commutative inputs; one more row is an SRAM's bus that the script does not
+split. Global routing and the stages after it were not run.
