@@ -588,6 +588,16 @@ the SRAMs' typical-only model are estimates.
      - see record
      - equiv, rtl and one gate-level run fail (scan reorder re-pointed a buffer that fed logic); skew across the hierarchy 90.4 ps SS / 90.6 ps FF, passes
      - :doc:`top-signoff-4`
+   * - top-cts-13
+     - pdcp_engine
+     - clock stage on top-place-6 again, with the fixed scan reorder
+     - +0.16
+     - 0
+     - +10.0, after 3,246 hold buffers
+     - not routed
+     - not routed
+     - logic connections of placement kept but for 7 commutative swaps
+     - :doc:`top-signoff-4`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair
