@@ -40,9 +40,10 @@ place_SCRIPTS := flow/scripts/place.tcl flow/scripts/padding.tcl flow/scripts/sc
 cts_SCRIPTS := flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/padding.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_enable.tcl
 groute_SCRIPTS := flow/scripts/groute.tcl flow/scripts/clock_sinks.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
 route_SCRIPTS := flow/scripts/route.tcl flow/scripts/trunk_guides.tcl
-eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
+block_clocks_SCRIPTS := flow/scripts/block_clocks.tcl flow/scripts/block_clock_routes.tcl
+eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/block_clock_routes.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
 finish_SCRIPTS := flow/scripts/finish.tcl flow/scripts/supply_vias.tcl
-$(foreach step,floorplan pdn place cts groute route eco finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
+$(foreach step,floorplan pdn place cts groute route block_clocks eco finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-synth,flow/$(level)/config.mk flow/synth/synth.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-config,flow/$(level)/*.tcl flow/$(level)/*.txt flow/constraints/$(level)_*.sdc)))
 
@@ -88,8 +89,12 @@ $(eval $(call stage,$(TOP),2_floorplan,$(BUILD)/$(TOP)/1_synth.v $(LANE_VIEWS),f
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_cts,$(BUILD)/$(level)/4_place.odb,cts)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_groute,$(BUILD)/$(level)/5_cts.odb,groute)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_route,$(BUILD)/$(level)/5_groute.odb,route)))
+# At the top, the nets into the lanes' clock pins get direct guides and a proxy wire on them
+# (flow/scripts/block_clock_routes.tcl); the first ECO round times on that and routes them.
+$(eval $(call stage,$(TOP),5_block_clocks,$(BUILD)/$(TOP)/5_route.odb,block_clocks))
 # two ECO rounds, each on the extraction of the database before it
-$(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_eco,$(BUILD)/$(level)/5_route.odb $(BUILD)/$(level)/5_route.spef,eco,ECO_INPUT=5_route ECO_OUTPUT=5_eco)))
+$(eval $(call stage,$(LANE),5_eco,$(BUILD)/$(LANE)/5_route.odb $(BUILD)/$(LANE)/5_route.spef,eco,ECO_INPUT=5_route ECO_OUTPUT=5_eco))
+$(eval $(call stage,$(TOP),5_eco,$(BUILD)/$(TOP)/5_block_clocks.odb $(BUILD)/$(TOP)/5_block_clocks.spef,eco,ECO_INPUT=5_block_clocks ECO_OUTPUT=5_eco))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_eco2,$(BUILD)/$(level)/5_eco.odb $(BUILD)/$(level)/5_eco.spef,eco,ECO_INPUT=5_eco ECO_OUTPUT=5_eco2)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),6_final,$(BUILD)/$(level)/5_eco2.odb,finish)))
 

@@ -112,6 +112,12 @@ set groute_repair 1
 # routes.
 set groute_repair_passes 2
 
+# The nets into the lanes' clock pins get direct guides on M6 and M5 after detailed routing, and the
+# first ECO round routes them there (flow/scripts/block_clock_routes.tcl). Routed as leaf nets,
+# the net into u_lane0 and u_lane1 ran 184.2 um with 76 vias on M2 to M6 for two 52 um spans, and
+# u_lane1's pin came 42 ps later than on the route before (top-route-5).
+set block_clock_master pdcp_lane
+
 # Every signal net is routed again in each ECO round. The first ECO round of top-route-3 stopped
 # in detailed routing on a flop's SE pin (DRT-1231) on an old scan-enable net that a worker had
 # ripped up, twice, the second time with the cells beside every pin of a rerouted net rerouted too.

@@ -16,6 +16,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/port_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/clock_floor.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/clock_sinks.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/slow_nets.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/block_clock_routes.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_BUILD)/$eco_input.spef
@@ -185,6 +186,21 @@ if {[info exists eco_reroute_signals] && $eco_reroute_signals} {
   puts "eco: wires of $signals more signal nets destroyed"
 }
 global_route -end_incremental -congestion_report_file $::env(LEVEL_BUILD)/reports/${eco_output}_congestion.rpt
+# Nets into block clock pins that still carry the proxy of the stage before the first round
+# (block_clocks.tcl) lose it, get their own guides again, since the incremental route may have
+# replaced them, and are routed in them. The round has timed the top on the proxy's extraction.
+set proxies [block_clock_proxies]
+foreach net $proxies {
+  odb::dbWire_destroy [$net getWire]
+  block_clock_guides $net $block_clock_master $trunk_layers
+  odb::dbProperty_destroy [odb::dbBoolProperty_find $net $block_clock_mark]
+}
+require {[llength [block_clock_proxies]] == 0} "eco: block clock proxies left after taking them out"
+if {$eco_input eq "5_block_clocks"} {
+  require {[llength $proxies] == [llength [block_clock_nets $block_clock_master]]} \
+    "eco: [llength $proxies] block clock proxies in $eco_input, for [llength [block_clock_nets $block_clock_master]] block clock nets"
+}
+puts "eco: proxies of [llength $proxies] block clock nets taken out, to be routed in their own guides"
 filler_placement [concat {*}[lmap vt {L SL} {lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {string cat $cell _ASAP7_75t_ $vt}}]]
 global_connect
 check_placement -verbose
