@@ -23,26 +23,13 @@ either. Three attempts have missed it (trunk guides, keep-outs around the tree c
 listed: the router steps between the lane's M3 and M5 tracks, which never line up, on either side
 of a pin (runs/lane-route-4.rst).
 
-The top is **not signed off**. It was built again by `make` on the views and GDS that
-lane-signoff-6 judged, through global routing (top-groute-11), detailed routing, two ECO rounds
-that size clock leaf drivers, delay the earliest clock branches and repair hold in both modes, the
-final stage and the GDS, and judged with `--record` (top-signoff-4). On that layout the skew across
-the hierarchy passes for the first time (90.4 ps at SS, 90.6 ps at FF), the static drop reads
-0.32% on VDD and 0.58% on VSS (an estimate), and hold is met, but its netlist no longer matches
-the RTL: the tree stage's scan reorder had re-pointed a buffer that fed logic as well as the path
-to scan_out, so the dispatcher's `entry_count[2][8]` stopped feeding its own logic, and sign-off's
-equiv, rtl and one gate-level run (stalls) fail. The reorder is fixed in the flow (commit
-a37100e), and the top is being built again from the tree stage (top-cts-13, then top-route-5:
-routed with no marker, but its first ECO round read -61.7 ps setup and -12.9 ps hold, because
-u_lane1's clock pin came 42 ps late on a wandering route and raised the clock floor for the whole
-top; the second round was stopped and nothing after it is built). Sign-off also finds 24 markers of one M7
-rule (M7 may not bend) over u_lane1: the grid put two vias off an M7 stripe's centre where a lane
-strap's pieces meet under it, and the final stage now centres them (runs/top-route-5.rst). Setup misses by 12.4 ps on 10 endpoints, 7 pins are over the slew limit and 106 register
-clock pins are over 60 ps at TT (figures in the table and `signoff/pending`); 21 checks pass, grid,
-lvs, ir, power and macros among them. Of our own checks on it, the skew, reserved tracks, scan shift (64 of 64),
-SLVT share, channels and four-state reset pass; the flat timing (setup -15.5 ps at SS into a lane
-input register), the trunk (1,156.5 um off M6 and M7) fail, and the top's timing model, last checked on top-signoff-3, fails. Figures of
-the top come from a build with the flow of commit f76f5e1, recorded in runs/top-signoff-4.rst. The RTL is frozen (see below).
+The top is **not signed off**. Built again by `make` from the fixed tree stage (top-cts-13) with
+the lanes' clock nets on direct M6 routes (a stage after detailed routing, flow/scripts/block_clocks.tcl),
+two ECO rounds, the final stage and the GDS, and judged with `--record` (top-signoff-5,
+runs/top-signoff-5.rst): equiv, rtl, gatesim, clocks and drc now pass, with 22 checks in all; setup
+misses by 42.2 ps on 21 endpoints (into u_lane3/rk_inval) and one lane input reads 147.7 ps against
+120 ps. Hold passes (+6.3 ps). The own checks were not run on that layout; the figures of the table
+below that name top-signoff-4 are from the previous layout, whose netlist failed equiv.
 
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
 figure names the run record it comes from, in the commit that added that record. Figures before
