@@ -41,7 +41,7 @@ cts_SCRIPTS := flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/pa
 groute_SCRIPTS := flow/scripts/groute.tcl flow/scripts/clock_sinks.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
 route_SCRIPTS := flow/scripts/route.tcl flow/scripts/trunk_guides.tcl
 block_clocks_SCRIPTS := flow/scripts/block_clocks.tcl flow/scripts/block_clock_routes.tcl
-eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/block_clock_routes.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
+eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_wires.tcl flow/scripts/spef_merge.py flow/scripts/block_clock_routes.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
 finish_SCRIPTS := flow/scripts/finish.tcl flow/scripts/supply_vias.tcl
 $(foreach step,floorplan pdn place cts groute route block_clocks eco finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-synth,flow/$(level)/config.mk flow/synth/synth.tcl)))
@@ -96,7 +96,11 @@ $(eval $(call stage,$(TOP),5_block_clocks,$(BUILD)/$(TOP)/5_route.odb,block_cloc
 $(eval $(call stage,$(LANE),5_eco,$(BUILD)/$(LANE)/5_route.odb $(BUILD)/$(LANE)/5_route.spef,eco,ECO_INPUT=5_route ECO_OUTPUT=5_eco))
 $(eval $(call stage,$(TOP),5_eco,$(BUILD)/$(TOP)/5_block_clocks.odb $(BUILD)/$(TOP)/5_block_clocks.spef,eco,ECO_INPUT=5_block_clocks ECO_OUTPUT=5_eco))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_eco2,$(BUILD)/$(level)/5_eco.odb $(BUILD)/$(level)/5_eco.spef,eco,ECO_INPUT=5_eco ECO_OUTPUT=5_eco2)))
-$(foreach level,$(LEVELS),$(eval $(call stage,$(level),6_final,$(BUILD)/$(level)/5_eco2.odb,finish)))
+# At the top a third round times the nets that it changes on wire estimates read over the
+# extraction (flow/scripts/eco_wires.tcl), for what the second round's own new nets moved when routed.
+$(eval $(call stage,$(TOP),5_eco3,$(BUILD)/$(TOP)/5_eco2.odb $(BUILD)/$(TOP)/5_eco2.spef,eco,ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3))
+$(eval $(call stage,$(LANE),6_final,$(BUILD)/$(LANE)/5_eco2.odb,finish))
+$(eval $(call stage,$(TOP),6_final,$(BUILD)/$(TOP)/5_eco3.odb,finish,FINISH_INPUT=5_eco3))
 
 # parasitics of a routed database, for the next ECO round
 $(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/extract.tcl

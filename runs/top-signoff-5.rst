@@ -72,5 +72,21 @@ failed only on their pending rows, which are removed. Open: slack (setup -42.2 p
 endpoints, from the dispatcher's rk_inval[3] to u_lane3/rk_inval; hold +6.3 ps) and electrical
 (u_lane0/wo_integ_entry[1] at 147.7 ps against the lane's 120 ps). 22 checks pass.
 
-Not run on this layout: the own checks (skew, flat timing, trunk, reserved tracks, scan, four-state
-reset) were started but not finished, and the picture was not made.
+Own checks on this layout (``make -k measure-trunk-top measure-reserved-top measure-slvt-top
+measure-channels check-scan-top check-xprop-top measure-skew measure-flat-timing
+measure-clock-slew MEASURE_THREADS=4``, run in the session after the sign-off run):
+
+- Flat timing across the hierarchy: functional setup -45.4 ps at SS, ending at
+  u_lane3/u_ports.rk_inval_q (the same path as sign-off's slack item), FAIL; functional hold
+  +5.2 ps (SS) and +4.0 ps (FF); shift setup +1,240.4 ps (SS), shift hold +5.3 ps (SS) and
+  +4.0 ps (FF).
+- Skew: core_clk arrival spread 92.5 ps at SS and 59.5 ps at FF, against 100 ps; pass.
+- Clock trunk: 1,572 trunk nets, 5,491.0 um on M6 and 4,969.0 um on M7, and 7,502 shapes off
+  those layers outside pin access (172.2 um on M2, 713.8 um on M3, 159.3 um on M4, 186.7 um on
+  M5); FAIL, the listed miss.
+- Reserved tracks: none of 1,890 reserved M7 tracks occupied, no M6 shape over a lane off its
+  reserved tracks; pass. SLVT: 520 of 108,400 cells (0.48%); pass. Channels: 5.184 um; pass.
+- Scan shift: 64 of 64 chains (with the lane's 8 of 8). Four-state reset: 1,500 and 500 checks,
+  no unknown value. Clock-path slew: pass.
+
+The picture of this layout was not made.

@@ -154,6 +154,16 @@ set eco_clock_sink_copies 1
 # signal net again, so the margin covers the 19.5 ps that a reroute moved.
 set eco_setup_margin 20
 
+# The third ECO round times the nets that it changes on wire estimates read over its input's
+# extraction (flow/scripts/eco_wires.tcl). The second round of top-signoff-5 timed its own new nets
+# with their pin capacitance alone: a slew-repair buffer read 34.8 ps there and 110.6 ps routed, setup
+# went from +20.4 to -42.2 ps, and a lane input read 147.7 ps of slew against 120 ps. The estimates
+# carry the kit's signal wire RC times 1.30, the ratio of extracted to estimated wire capacitance on
+# the first 3,000 two-pin nets over 20 um of that routed top (median 1.29, quartiles 1.09 and 1.45).
+# The first two rounds time on the extraction alone, as top-signoff-5 ran them.
+set eco_wire_detour 1.30
+set eco_wire_rounds {5_eco3}
+
 # Each ECO round repairs hold in shift mode as well as in the functional mode.
 set eco_shift_hold 1
 

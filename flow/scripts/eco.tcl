@@ -17,6 +17,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/clock_floor.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/clock_sinks.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/slow_nets.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/block_clock_routes.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/eco_wires.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_BUILD)/$eco_input.spef
@@ -24,6 +25,20 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+
+# Where the level asks for it (eco_wire_detour, in the rounds of eco_wire_rounds or in all), the nets
+# that the round changes are timed on wire estimates read over the extraction (eco_wires.tcl),
+# against this snapshot of every net's pins.
+set eco_wires [expr {[info exists eco_wire_detour] && (![info exists eco_wire_rounds] || $eco_output in $eco_wire_rounds)}]
+if {$eco_wires} {
+  set net_pins [eco_net_pins]
+  set wire_file $::env(LEVEL_BUILD)/reports/${eco_output}_wires.spef
+}
+proc eco_estimate {} {
+  if {$::eco_wires} {
+    read_eco_wires $::env(LEVEL_BUILD)/$::eco_input.spef $::net_pins $::wire_file $::eco_wire_detour
+  }
+}
 
 # Unchanged cells are locked, so legalization moves only new and resized ones.
 set before [dict create]
@@ -66,15 +81,21 @@ if {[info exists eco_clock_floor_window]} {
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 repair_scan_enable
+eco_estimate
 # Where the level asks for it, the long nets still over the slew limit get a buffer halfway, and
 # the buffers before block inputs over theirs a size up (slow_nets.tcl).
 if {[info exists eco_split_slew]} {
   split_slow_nets $eco_split_slew $eco_split_length BUFx12f_ASAP7_75t_L eco_split_$eco_output
+  eco_estimate
   size_block_drivers $eco_block_master $eco_block_input_slew
 }
 read_mode func
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LEVEL_BUILD)/$eco_input.spef
+if {$eco_wires} {
+  eco_estimate
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(LEVEL_BUILD)/$eco_input.spef
+  }
 }
 # The level may ask for a larger setup margin than 5 ps, to cover what the reroute of the round moves.
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
@@ -87,6 +108,30 @@ if {[info exists eco_shift_hold] && $eco_shift_hold} {
   read_mode shift
   repair_timing -hold -hold_margin $hold_margin
   read_mode func
+}
+# With wire estimates, the hold buffers and the setup repair's own buffers are estimated too, the
+# lane inputs are sized again, since a hold buffer may now drive one, and setup and hold are
+# repaired once more on that.
+if {$eco_wires} {
+  eco_estimate
+  report_worst_slack -max
+  report_worst_slack -min
+  if {[info exists eco_split_slew]} {
+    size_block_drivers $eco_block_master $eco_block_input_slew
+  }
+  repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+  eco_estimate
+  repair_timing -hold -hold_margin $hold_margin
+  if {[info exists eco_shift_hold] && $eco_shift_hold} {
+    read_mode shift
+    repair_timing -hold -hold_margin $hold_margin
+    read_mode func
+  }
+  eco_estimate
+  puts "eco: timing on the extraction with estimates of the changed nets"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
 }
 set touched {}
 foreach inst [[block] getInsts] {
