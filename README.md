@@ -74,7 +74,7 @@ sign-off. `make model` also needs Debian's `rumur`, and the mutant proofs need S
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through placement, the floorplan check and its bad-input case, `signoff run --early` at both levels, and the four-state and scan shift checks with their bad inputs |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through placement, the floorplan check and its bad-input case, `signoff run --early` at both levels, the four-state and scan shift checks with their bad inputs, and the merge of an ECO round's wire estimates into an extraction with its bad input |
 | `make final-lane`, `make final-top` | a level from synthesis to its routed database and GDS in `build/LEVEL/` |
 | `make views-lane` | the lane's hand-off views, as `make views` writes them for each level; the top's floorplan reads its abstract LEF and Liberty files |
 | `make views` | each level's hand-off in `build/LEVEL/views/`: GDS, abstract LEF, Liberty at slow, fast and typical, netlist, SPEF and the SDC of each mode, with the abstract checked against the layout and the top's Liberty against the flat block at slow and fast (`build/LEVEL/reports/abstract.txt`, `build/pdcp_engine/reports/timing_model_CORNER.txt`); `make views-fails` runs both checks on their bad inputs |
