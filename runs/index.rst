@@ -618,6 +618,16 @@ the SRAMs' typical-only model are estimates.
      - 0 after routing, 0 after round 1
      - 1,880 cells added or resized in round 1, 229 of them clock-floor buffers raised by u_lane1's clock pin, 42 ps late on a wandering route
      - :doc:`top-route-5`
+   * - top-signoff-5
+     - pdcp_engine
+     - lane clock nets on direct M6/M5 guides after routing, two ECO rounds, final stage, ``signoff run --record``
+     - -42.2 (21 endpoints into u_lane3/rk_inval)
+     - -186.5 (flow)
+     - +6.3
+     - 
+     - 0 after each round; drc passes
+     - 22 checks pass, slack and electrical (one lane input at 147.7 ps) open; skew 92.5 ps SS, flat setup -45.4 ps
+     - :doc:`top-signoff-5`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair
