@@ -147,13 +147,20 @@ reports-fails:
 	grep -E "^FAIL .*trunk_by_layer.txt is unfinished$$" $(REPORTS_CASES)/cut/handoff_figures.txt
 	@echo "the hand-off figures fail on their bad inputs, as they must"
 
-# Bad inputs: the top's abstract with a reserved M7 track obstructed and the last strip gone, and
+# Bad inputs: the lane's abstract with one piece of a supply strap taken out, which leaves a gap in
+# the strap; the top's abstract with a reserved M7 track obstructed and the last strip gone; and
 # the top's slow model written with the clock drivers of the committed SDC, whose insertion delays
 # must then miss the flat ones
 VIEW_CASES := $(MEASURE_CASES)/views
 views-fails: $(TOP_VIEWS) $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/6_final.spef $(LANE_VIEWS) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level).spef)
 	@mkdir -p $(VIEW_CASES)
+	awk '/^  PIN VDD/ { supply = 1 } supply && /RECT/ && ++pieces == 5 { next } { print }' $(BUILD)/$(LANE)/views/$(LANE).lef \
+	  > $(VIEW_CASES)/$(LANE)_strap_gap.lef
+	if cmp -s $(BUILD)/$(LANE)/views/$(LANE).lef $(VIEW_CASES)/$(LANE)_strap_gap.lef; then echo "no strap piece was taken out"; exit 1; fi
+	if $(call abstract_check,$(LANE),$(VIEW_CASES)/$(LANE)_strap_gap.lef,$(VIEW_CASES)/abstract_lane.txt) > $(VIEW_CASES)/abstract_lane.log 2>&1; then \
+	  echo "the abstract check passed an abstract with a gap in a supply strap"; exit 1; fi
+	grep -E "^FAIL 1 supply pins and straps above M6 left out of the supply pins$$" $(VIEW_CASES)/abstract_lane.txt
 	CASE_LEF=$(BUILD)/$(TOP)/views/$(TOP).lef CASE_LAYER=$(word 1,$(TOP_RESERVED)) CASE_OUT=$(VIEW_CASES)/$(TOP)_blocked.lef \
 	  tclsh tests/cases/abstract_blocked_track.tcl
 	if $(call abstract_check,$(TOP),$(VIEW_CASES)/$(TOP)_blocked.lef,$(VIEW_CASES)/abstract.txt) > $(VIEW_CASES)/abstract.log 2>&1; then \

@@ -37,15 +37,33 @@ proc lef_boxes {term} {
   }
   return $boxes
 }
+# A shape is covered when boxes on its layer that span its whole width join up over its length, so
+# that a strap given as pieces (the lane's M6 straps, cut at its own vias) counts as one.
 proc covered {shape boxes} {
   lassign $shape layer x0 y0 x1 y1
+  set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+  set spans {}
   foreach box $boxes {
     lassign $box box_layer bx0 by0 bx1 by1
-    if {$box_layer eq $layer && $bx0 <= $x0 && $by0 <= $y0 && $bx1 >= $x1 && $by1 >= $y1} {
-      return 1
+    if {$box_layer ne $layer} {
+      continue
+    }
+    if {$horizontal && $by0 <= $y0 && $by1 >= $y1 && $bx1 > $x0 && $bx0 < $x1} {
+      lappend spans [list $bx0 $bx1]
+    } elseif {!$horizontal && $bx0 <= $x0 && $bx1 >= $x1 && $by1 > $y0 && $by0 < $y1} {
+      lappend spans [list $by0 $by1]
     }
   }
-  return 0
+  set reach [expr {$horizontal ? $x0 : $y0}]
+  set end [expr {$horizontal ? $x1 : $y1}]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $reach} {
+      return 0
+    }
+    set reach [expr {max($reach, $high)}]
+  }
+  return [expr {$reach >= $end}]
 }
 
 # signal pins exactly where the layout has them, and supply pins over every supply pin and every
