@@ -99,6 +99,9 @@ if {$eco_wires} {
 }
 # The level may ask for a larger setup margin than 5 ps, to cover what the reroute of the round moves.
 set setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
+if {$eco_wires && [info exists eco_wire_setup_margin]} {
+  set setup_margin $eco_wire_setup_margin
+}
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $hold_margin
 # Where the level asks for it, hold in shift mode too, on the same extraction: the clock floor
@@ -131,6 +134,7 @@ if {$eco_wires} {
   puts "eco: timing on the extraction with estimates of the changed nets"
   report_worst_slack -max
   report_worst_slack -min
+  report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 1
   report_check_types -max_slew -max_capacitance -violators
 }
 set touched {}
