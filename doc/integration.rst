@@ -102,12 +102,14 @@ the clocks, resets and test pins is on ``fabric_clk``. In the ``shift`` mode bot
      - 174.7 ps
 
 The insertion delay is the mean arrival of the clock at the block's port registers after its pin,
-taken midway between early and late arrival, from the sign-off run of the final top
-(top-signoff-3; ``core_clk`` from the shift mode, whose tree is the functional one). The port
-registers lie within 61.8 ps of that mean for ``fabric_clk`` and 45.4 ps for ``core_clk`` at SS.
-Over every register and macro of the block, lanes included, the core clock arrives from 380.4 to
-506.8 ps at SS and from 235.3 to 354.1 ps at FF, which misses the specification's 100 ps (see
-`Open items`_).
+taken midway between early and late arrival, from the sign-off run of an earlier build of the top
+(top-signoff-3; ``core_clk`` from the shift mode, whose tree is the functional one); it was not
+measured this way on the final top. The port registers lay within 61.8 ps of that mean for
+``fabric_clk`` and 45.4 ps for ``core_clk`` at SS. On the final top (top-signoff-6), timed flat
+with the four lanes, the core clock reaches the block's registers and macros from 386.2 to 499.6 ps
+at SS and from 247.3 to 319.3 ps at FF (rising edge, no derate), a spread of 93.9 and 60.6 ps
+against the specification's 100 ps, and the fabric clock from 221.7 to 312.7 ps at SS and from
+137.6 to 211.0 ps at FF. TT was not timed flat on the final top.
 
 The port budgets below are counted from this mean arrival. They assume that the data mover's
 registers see the same edge as the block's port registers, so the chip's tree must reach each of
@@ -213,7 +215,7 @@ Scan
 The block has 64 scan chains, all on the west edge with ``scan_en`` and ``test_mode``. The scan
 flops are ``SDFH`` cells, each of which inverts, so a chain of an odd number of flops returns its
 data inverted. The lengths below are those of the routed top and its lanes (top-signoff-1; the
-scan shift simulation of the final top, top-signoff-3, passes 64 of 64 chains).
+scan shift simulation of the final top, top-signoff-6, passes 64 of 64 chains).
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +287,9 @@ specification's 1.5 mW to each SRAM's own Liberty power.
      - Value
      - Run
    * - static drop, top (against 1%)
-     - 1.92% on VDD, 1.91% on VSS at the lanes' centres; 0.35% on VDD with the lanes' supply strap
-       shapes in pieces (estimates)
-     - top-signoff-3, top-ir-1
+     - 0.32% on VDD, 0.58% on VSS with the lanes' supply strap shapes in pieces (estimates; 1.92%
+       and 1.91% on top-signoff-3, before the pieces)
+     - top-signoff-6, top-ir-1
    * - static drop, lane (against 1%)
      - 0.72% on VDD, 0.69% on VSS (estimate)
      - lane-route-2
@@ -309,7 +311,7 @@ The block routes signals on M1 to M7 and carries power on M8 and M9. The chip ma
 block on every fourth M7 track, across the whole block, and on nothing else. M7 runs north to south
 with its tracks at x = 0.016 + 0.064 *n* um, and the reserved tracks are those with *n* a multiple
 of 4, at x = 0.016 + 0.256 *m* um for *m* = 0 to 1,889 (1,890 tracks). The block's abstract opens
-exactly those tracks. In top-signoff-3 no block wire lies on any of the 1,890 reserved tracks.
+exactly those tracks. In top-signoff-6 no block wire lies on any of the 1,890 reserved tracks.
 
 Pins
 ----
@@ -358,7 +360,8 @@ The flow places the pins from the level's pin-order file (``flow/pdcp_engine/pin
 floorplan check holds the south edge's group order and every bus LSB first on the placed top
 (``make check-floorplan-top``, with its bad input in ``make check-floorplan-top-fails``). The
 tables below give every pin with its layer and the position of its centre. They were written by
-``make pin-order`` from the final top of top-signoff-3 (the same as from top-signoff-1), and
+``make pin-order`` from the final top of top-signoff-6 (the same as from top-signoff-3 and
+top-signoff-1), and
 ``make pin-order`` rewrites them from ``build/pdcp_engine/6_final.odb``.
 
 .. include:: pin_order.inc
@@ -368,7 +371,8 @@ Views
 
 The block is handed over as its routed database and the views below, all built from one checkout
 into ``build/pdcp_engine/views/``. The lane's own views, which the top is built on, go to
-``build/pdcp_lane/views/``. The views of the final build do not exist yet.
+``build/pdcp_lane/views/``. The views of the final top (top-signoff-6) and of the lane it reads
+(lane-signoff-6) were built with ``make views-top`` and ``make views-lane``; none is committed.
 
 .. list-table::
    :header-rows: 1
@@ -413,11 +417,8 @@ Open items
 ----------
 
 The block is not signed off. Every item below stands in ``signoff/pending`` with its cause. The
-top's figures are those of the final top after two ECO rounds (top-signoff-3), whose views these
-notes describe. A later build of the top on the lanes' changed views (top-signoff-4) met the skew
-limit (90.4 ps at SS, 90.6 ps at FF) and the static-drop limit, but its netlist no longer matches
-the RTL, from a fault in the flow's scan reorder that is now fixed; its views were not written, and
-the top is to be built again (``runs/top-signoff-4.rst``).
+top's figures are those of the final top after three ECO rounds (top-signoff-6), whose views these
+notes describe; the ``signoff`` command's own checks pass on it (``runs/top-signoff-6.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -426,30 +427,17 @@ the top is to be built again (``runs/top-signoff-4.rst``).
    * - Item
      - Figure
      - Run
-   * - setup, top
-     - -5.9 ps at SS on 8 of 54,285 endpoints; hold is met (+9.0 ps)
-     - top-signoff-3
    * - flat timing with the lanes
-     - setup -6.9 ps at SS and hold -6.6 ps at FF at lane input registers; shift hold -0.5 ps at FF
-     - top-signoff-3
-   * - clock arrival across the hierarchy
-     - 126.5 ps at SS and 118.8 ps at FF over every register and macro, against 100 ps
-     - top-signoff-3
-   * - slew, top
-     - 2 pins over the 320 ps limit at SS (396 ps)
-     - top-signoff-3
-   * - clock-pin slew
-     - 83.9 ps at TT on 72 of 25,623 register clock pins, against 60 ps
-     - top-signoff-3
-   * - static IR drop, top
-     - 1.92% on VDD and 1.91% on VSS at the lanes' centres, against 1% (estimate; see above)
-     - top-signoff-3, top-ir-1
+     - hold -1.2 ps at FF on one path from u_lane3 into the packer (``port_data[53]``), in both
+       modes; the command's timing on the lanes' views reads +7.0 ps or more; setup +5.1 ps at SS
+     - top-signoff-6
    * - clock trunk layers, top
-     - 1,134.4 um of trunk wire on M2 to M5, against 10,593 um on M6 and M7
-     - top-signoff-3
+     - 1,261.8 um of trunk wire on M2 to M5, against 10,437 um on M6 and M7
+     - top-signoff-6
    * - clock trunk layers, lane
      - 281 um of trunk wire on M2 to M4, against 5,161 um on M5 and M6
      - lane-signoff-5
    * - the top's timing model
-     - 2,434 of 3,398 port slacks more than 10 ps from the flat block at SS, up to 263 ps
-     - top-signoff-3
+     - 2,444 of 3,398 port slacks more than 10 ps from the flat block at SS, up to 298.8 ps; the
+       core clock's earliest insertion 13.8 ps under the flat at SS
+     - top-signoff-6
