@@ -5,19 +5,19 @@ pdcp_engine,bench_eea1_cycles_per_word,1
 pdcp_engine,bench_eea1_cycles_per_word_at_400ns,2.05
 pdcp_engine,bench_eia1_cycles_per_block,4
 pdcp_engine,bench_sboxes_per_round,16
-pdcp_engine,cell_area_um2,17383.6
+pdcp_engine,cell_area_um2,17392
 pdcp_engine,core_area_um2,115488
 pdcp_engine,die_area_um2,117051
 pdcp_engine,excepted_endpoints,6392
 pdcp_engine,exceptions,16
-pdcp_engine,hold_slack_ns,0.006306
+pdcp_engine,hold_slack_ns,0.007033
 pdcp_engine,max_delays_ns,5.943
 pdcp_engine,period_ns,0.943
-pdcp_engine,power_mw,204.657
-pdcp_engine,setup_slack_ns,-0.04217
+pdcp_engine,power_mw,204.666
+pdcp_engine,setup_slack_ns,0.006243
 pdcp_engine,synth_cells,96272
 pdcp_engine,timed_endpoints,109624
-pdcp_engine,wire_length_um,1.14549e+06
+pdcp_engine,wire_length_um,1.14532e+06
 pdcp_lane,bench_aes_cycles_per_block,22
 pdcp_lane,bench_eea1_cycles_per_word,1
 pdcp_lane,bench_eea1_cycles_per_word_at_400ns,2.05

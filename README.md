@@ -9,7 +9,7 @@ expander, descriptor pool, dispatcher, data movers, completion reorder and the f
 each lane, `pdcp_lane`, holds an AES-128 round datapath, a SNOW 3G generator with EIA1, and a
 sequencer that suspends a PDU whose data has not arrived. Both levels are hardened.
 
-![Routed top with its four lanes](runs/top-signoff-4.png)
+![Routed top with its four lanes](runs/top-signoff-6.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), what is seen at the ports
 in [doc/interface.rst](doc/interface.rst), and the runs in [runs/index.rst](runs/index.rst).
@@ -23,13 +23,18 @@ either. Three attempts have missed it (trunk guides, keep-outs around the tree c
 listed: the router steps between the lane's M3 and M5 tracks, which never line up, on either side
 of a pin (runs/lane-route-4.rst).
 
-The top is **not signed off**. Built again by `make` from the fixed tree stage (top-cts-13) with
-the lanes' clock nets on direct M6 routes (a stage after detailed routing, flow/scripts/block_clocks.tcl),
-two ECO rounds, the final stage and the GDS, and judged with `--record` (top-signoff-5,
-runs/top-signoff-5.rst): equiv, rtl, gatesim, clocks and drc now pass, with 22 checks in all; setup
-misses by 42.2 ps on 21 endpoints (into u_lane3/rk_inval) and one lane input reads 147.7 ps against
-120 ps. Hold passes (+6.3 ps). The own checks were not run on that layout; the figures of the table
-below that name top-signoff-4 are from the previous layout, whose netlist failed equiv.
+The top, built by `make` from the fixed tree stage (top-cts-13) with the lanes' clock nets on direct
+M6 routes, two ECO rounds (top-signoff-5) and a third that times the nets it changes on wire
+estimates merged into its input's extraction (flow/scripts/eco_wires.tcl), then the final stage
+and the GDS, gives setup +6.2 ps at SS and hold +7.0 ps at FF in the command's own timing, with no
+slew, capacitance or fanout violation (top-signoff-6, runs/top-signoff-6.rst). `signoff run --record` gives **SIGNOFF PASS** at the top
+with all 29 checks, as it does at the lane (lane-signoff-6).
+Its own checks: scan shift 64 of 64 chains, four-state reset, reserved tracks, SLVT share, channels
+and clock-pin slew pass; the clock trunk (1,261.8 um off M6 and M7) and the timing model against the
+flat block (2,444 of 3,398 port slacks over 10 ps at SS) miss, and are listed, so the block is
+**not signed off**. Timed flat with the four lanes' netlists and parasitics, hold misses by 1.2 ps at FF
+on one path from u_lane3 into the packer, which the command's timing on the lanes' views reads at
++7.0 ps or more; skew across the hierarchy passes (93.9 ps at SS, 60.6 ps at FF).
 
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
 figure names the run record it comes from, in the commit that added that record. Figures before
@@ -39,9 +44,9 @@ typical-only model are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 943 ps, every mode and corner | +5.1 ps setup at SS, +10.0 ps hold at FF, extracted | lane-signoff-5 |
-| Core and fabric clocks, top | 943 ps and 1250 ps | after two ECO rounds: setup -12.4 ps at SS: **missed**; hold +8.1 ps at FF; flat with the four lanes -15.5 ps setup at SS into a lane input register, hold +1.6 ps at FF (top-signoff-3: -5.9 and +9.0 ps) | top-signoff-4 |
-| Clock skew across the hierarchy | 100 ps | 90.4 ps at SS, 90.6 ps at FF over every register and macro of the flattened block, on a layout whose netlist fails equiv (126.5 and 118.8 ps on top-signoff-3); the lane alone 48.4 ps | top-signoff-4, lane-signoff-5 |
-| Slew, capacitance, fanout | Liberty's limits | lane: none over; top: 7 pins over at SS after two ECO rounds, up to 428 ps against 320 ps: **missed**; every port has a buffer | lane-signoff-4, top-signoff-4 |
+| Core and fabric clocks, top | 943 ps and 1250 ps | after three ECO rounds: setup +6.2 ps at SS, hold +7.0 ps at FF, extracted, in both modes; flat with the four lanes: setup +5.1 ps at SS, hold -1.2 ps at FF into the packer from u_lane3, in both modes: **missed** | top-signoff-6 |
+| Clock skew across the hierarchy | 100 ps | 93.9 ps at SS, 60.6 ps at FF over every register and macro of the flattened block; the lane alone 48.4 ps | top-signoff-6, lane-signoff-5 |
+| Slew, capacitance, fanout | Liberty's limits | lane: none over; top: none over at any corner, lane inputs within their 120 ps; every port has a buffer | lane-signoff-4, top-signoff-6 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | bench `+test=workload` |
 | S-boxes per round | 8 to 16 | 16; 8 misses 943 ps by 383 ps in the AES unit | lane-synth-1 |
 | SNOW 3G rate | 1 cycle a 32-bit word | 1.0 within the 200-cycle read latency; 2.05 at 400 ns | bench `+test=workload` |
@@ -50,16 +55,16 @@ typical-only model are estimates.
 | Top size | 90,000 cells, corrected at trial synthesis (135,000 allowed) | 96,272 cells at synthesis | top-place-3 (`signoff run --only size`) |
 | Lane utilization | 53% routed | 51.7% | lane-signoff-5 |
 | Outline | 2:1 | 483.84 x 241.92 um, lanes 98.496 x 172.8 um | runs/index.rst (RTL freeze) |
-| Channels between lanes | at most 12 um | 5.184 um | top-place-2 (floorplan check), top-signoff-4 |
-| SLVT share | at most 35% | lane 0.42%, top 0.51% of 106,921 cells (routed) | lane-signoff-5, top-signoff-4 |
-| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 281 um on M2 to M4 beside pin access, 5,161 um on M5 and M6, three attempts missed; top: 1,156.5 um on M2 to M5 against 10,190 um on M6 and M7 (1,134.4 um on top-signoff-3, 9,680 um off them on top-signoff-1, 1,097 um with the trunk routed alone), three attempts missed: **missed** | lane-signoff-5, lane-route-4, top-signoff-4 |
-| Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks and no M6 shape over a lane off its tracks | lane-signoff-5, top-signoff-4 |
-| Top timing model against the flat block | within 10 ps (own bound) | 2,434 of 3,398 port slacks over 10 ps at slow, 1,750 at fast, up to 263 ps: **missed**; clock insertion rewritten after write_timing_model, largest difference 26.5 ps where it was 281.4 ps (same database) | top-signoff-3 |
-| Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 0.32% VDD and 0.58% VSS with the lanes' strap shapes in pieces (1.92% and 1.91% on top-signoff-3, 4.58% and 4.71% on top-signoff-1); estimates, as the SRAMs' power is Liberty's and the stated 1.5 mW | lane-signoff-4, top-signoff-4 |
-| RTL against netlist | proved | lane: passes on the final netlist; top: fails on top-signoff-4 at the dispatcher's entry_count[2][8], re-pointed by the scan reorder (fixed in the flow, not yet rebuilt): **missed**; passed on top-signoff-3 | lane-signoff-4, top-signoff-4 |
+| Channels between lanes | at most 12 um | 5.184 um | top-place-2 (floorplan check), top-signoff-6 |
+| SLVT share | at most 35% | lane 0.42%, top 0.51% of 108,466 cells (routed) | lane-signoff-5, top-signoff-6 |
+| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 281 um on M2 to M4 beside pin access, 5,161 um on M5 and M6, three attempts missed; top: 1,261.8 um on M2 to M5 (M2 175.4, M3 715.5, M4 167.4, M5 203.6 um) against 10,437 um on M6 and M7, three attempts missed: **missed** | lane-signoff-5, lane-route-4, top-signoff-6 |
+| Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks and no M6 shape over a lane off its tracks | lane-signoff-5, top-signoff-6 |
+| Top timing model against the flat block | within 10 ps (own bound) | 2,444 of 3,398 port slacks over 10 ps at slow, 1,774 at fast, up to 298.8 ps optimistic: **missed**; clock insertion within 13.8 ps of the flat at slow and equal at fast | top-signoff-6 |
+| Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 0.32% VDD and 0.58% VSS (1.92% and 1.91% on top-signoff-3, 4.58% and 4.71% on top-signoff-1); estimates, as the SRAMs' power is Liberty's and the stated 1.5 mW | lane-signoff-4, top-signoff-6 |
+| RTL against netlist | proved | lane: passes on the final netlist; top: passes on the final netlist (`equiv`) | lane-signoff-4, top-signoff-6 |
 | Coverage | 90% of lines and branches | top 99.93% and 99.94%, lane 100% and 100% with its unit bench | mutants-3, lane-signoff-4 |
 | Mutants caught | 85% of 30, 70% of 20 | top 90% and 100%, lane 96.7% and 85% | mutants-3, lane-signoff-4 |
-| Scan shift, four-state reset | every chain, no unknown control output | lane 8 of 8 on the final lane, top 64 of 64 on the final top; no unknown output after any reset | lane-signoff-5, top-signoff-4, CI (`check-scan-*`, `check-xprop-*`) |
+| Scan shift, four-state reset | every chain, no unknown control output | lane 8 of 8 on the final lane, top 64 of 64 on the final top; no unknown output after any reset | lane-signoff-5, top-signoff-6, CI (`check-scan-*`, `check-xprop-*`) |
 
 ## RTL freeze
 
