@@ -628,6 +628,16 @@ the SRAMs' typical-only model are estimates.
      - 0 after each round; drc passes
      - 22 checks pass, slack and electrical (one lane input at 147.7 ps) open; skew 92.5 ps SS, flat setup -45.4 ps
      - :doc:`top-signoff-5`
+   * - top-signoff-6
+     - pdcp_engine
+     - third ECO round on top-signoff-5's second, timing its changed nets on wire estimates merged into the extraction; final stage, ``signoff run --record``
+     - +6.2
+     - 0
+     - +7.0 at FF
+     - 
+     - 0 after the round; drc passes
+     - SIGNOFF PASS (29 checks); own: skew 93.9 ps SS, flat hold -1.2 ps FF, trunk 1,261.8 um off M6/M7, timing model open
+     - :doc:`top-signoff-6`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

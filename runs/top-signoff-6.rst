@@ -71,7 +71,7 @@ Sign-off
 
 ``signoff run signoff/pdcp_engine.toml -j 12 --out build/signoff/pdcp_engine --record`` (48 min):
 **SIGNOFF PASS**, 29 checks passed; not applicable: frozen, antenna, rebuilt, faults, record.
-A first run of the same database, stopped after 12 minutes, had slack and electrical fail only on
+A first run of the same database, stopped after about 15 minutes, had slack and electrical fail only on
 their pending rows, which were then removed. Excerpt:
 
 - slack: setup +6.2 ps at SS (func; +201.3 ps at TT, +286.2 ps at FF), hold +7.0 ps at FF and
