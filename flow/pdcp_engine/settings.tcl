@@ -163,6 +163,10 @@ set eco_setup_margin 20
 # The first two rounds time on the extraction alone, as top-signoff-5 ran them.
 set eco_wire_detour 1.30
 set eco_wire_rounds {5_eco3}
+# In that round the repair itself drops the extraction of the nets whose drivers it resizes and
+# times them with no wire: with the estimates it read +20.0 ps at its end and -15.6 ps once the
+# extraction and the estimates were read again (first try of top-signoff-6). It repairs to 40 ps.
+set eco_wire_setup_margin 40
 
 # Each ECO round repairs hold in shift mode as well as in the functional mode.
 set eco_shift_hold 1
