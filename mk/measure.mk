@@ -151,6 +151,8 @@ measure-flat-timing-fails:
 	@mkdir -p $(MEASURE_CASES) $(BUILD)/$(LANE)/reports
 	CASE_IN=$(MEASURE_LANE_OUT) CASE_OUT=$(MEASURE_CASES)/spef_lane_out $(MEASURE_STA) tests/cases/spef_drop_net.tcl
 	$(call measure_must_fail,$(MEASURE_STA),measure_flat_timing,$(BUILD)/$(LANE)/reports/flat_timing_spef_bad.txt,$(call measure_flat_env,$(MEASURE_CASES)/spef_lane_out,) MEASURE_TOP=$(LANE) MEASURE_MODE=func MEASURE_SDC=flow/constraints/$(LANE)_func.sdc MEASURE_CORNER=fast,^FAIL 1 loaded drivers without parasitics)
+	CASE_IN=$(MEASURE_LANE_OUT) CASE_OUT=$(MEASURE_CASES)/spef_port_lane_out $(MEASURE_STA) tests/cases/spef_port_node.tcl
+	$(call measure_must_fail,$(MEASURE_STA),measure_flat_timing,$(FLAT_REPORTS)/flat_timing_port_bad.txt,$(call measure_flat_env,$(FLAT_TOP_OUT),$(subst $(MEASURE_LANE_OUT),$(MEASURE_CASES)/spef_port_lane_out,$(FLAT_BLOCKS))) MEASURE_MODE=func MEASURE_SDC=$(word 2,$(FLAT_MODES)) MEASURE_CORNER=fast,^FAIL [0-9]+ block port nets with less capacitance)
 	$(call measure_must_fail,$(MEASURE_STA),measure_flat_timing,$(FLAT_REPORTS)/flat_timing_bad.txt,$(call measure_flat_env,$(FLAT_TOP_OUT),$(FLAT_BLOCKS)) MEASURE_MODE=func MEASURE_SDC=tests/cases/flat_timing_fast_clock.sdc MEASURE_CORNER=slow,^FAIL func worst setup slack -)
 
 # clock-path slew, only where a mode constraint limits it

@@ -638,6 +638,16 @@ the SRAMs' typical-only model are estimates.
      - 0 after the round; drc passes
      - SIGNOFF PASS (29 checks); own: skew 93.9 ps SS, flat hold -1.2 ps FF, trunk 1,261.8 um off M6/M7, timing model open
      - :doc:`top-signoff-6`
+   * - top-flat-1
+     - pdcp_engine
+     - top-signoff-6 timed flat again with the lanes' port coupling kept (``measure_flat_design.tcl``)
+     - +5.1 flat
+     - 0
+     - +7.0 flat at FF
+     -
+     -
+     - flat timing passes in both modes and corners; skew 93.9 ps SS, 60.6 ps FF
+     - :doc:`top-flat-1`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

@@ -109,3 +109,7 @@ reports-top``:
 
 The block is therefore not signed off: the command passes at both levels, and the flat hold, the
 two trunk figures and the timing model stay open in signoff/pending.
+
+The flat hold miss above came from the flat reading, which dropped the coupling capacitance on the
+lanes' port nodes; measured again with that capacitance kept, the flat timing of this layout passes
+(+7.0 ps hold at FF) and the skew is unchanged (runs/top-flat-1.rst).

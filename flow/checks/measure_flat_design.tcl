@@ -42,31 +42,108 @@ foreach {instance out} $blocks {
 read_verilog $top_out/layout/final.v
 link_design $top
 
-# A flat layout's parasitics use another divider, since its names hold slashes (u_snow3g.u_s1/_2362_).
-# The netlist reader keeps such a slash escaped, so a copy with the slashes escaped and the usual
-# divider is read instead.
+# Each level's parasitics are read from a copy, for two reasons.
+# - A flat layout's parasitics use another divider, since its names hold slashes
+#   (u_snow3g.u_s1/_2362_). The netlist reader keeps such a slash escaped, so the copy has the
+#   slashes escaped and the usual divider.
+# - sta drops a coupling capacitor whose end on its own net is a port of the block read under its
+#   instance (read_spef -path), or a block's pin at the level above: those nodes are hierarchical
+#   pins in the flat design. A lane output then drove 3.4 fF in the flat design where the lane read
+#   alone and the top with the lane's view both give it 10.1 fF (out_data[53] of u_lane3 at FF),
+#   which made every path through a lane port faster than it is. sta grounds coupling
+#   capacitors whenever it is not told to keep them, so the copy writes each coupling capacitor
+#   that ends on a port or pin named in its own net's connections as a ground capacitor on that
+#   node, which is what sta does with it in each level read alone.
 set work [need_env MEASURE_WORK]
 file mkdir $work
 set readable [dict create]
+set port_caps [dict create]
+set block_names {}
+foreach {instance out} $blocks {
+  lappend block_names $instance
+}
+set pin_caps [dict create]
+proc parasitics_copy {spef} {
+  global work port_caps pin_caps block_names
+  set instances [dict create]
+  set copy $work/[pid]_[string map {/ _} [file normalize $spef]]
+  set source [open $spef]
+  set target [open $copy w]
+  set slashes 0
+  set names 0
+  set section ""
+  set ends {}
+  set grounded 0
+  set couplings 0
+  set unit 1e-12
+  set ports {}
+  set names_done 0
+  while {[gets $source line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(PF|FF)} $line -> scale prefix]} {
+        set unit [expr {$scale * ($prefix eq "PF" ? 1e-12 : 1e-15)}]
+      } elseif {[regexp {^\*DIVIDER\s+\|} $line]} {
+        set line "*DIVIDER /"
+        set slashes 1
+      } elseif {[string match {\*NAME_MAP*} $line]} {
+        set names 1
+      } elseif {[regexp {^\*D_NET\s+\S+\s+(\S+)} $line -> total]} {
+        set names 1
+        set names_done 1
+        set section conn
+        set ends [dict create]
+        set port ""
+      } elseif {$line eq "*CAP"} {
+        set section cap
+      } elseif {$line in {*RES *INDUC *END}} {
+        if {$section ne "" && $port ne ""} {
+          lappend ports [string map {\\ {}} $port] [expr {$total * $unit}]
+        }
+        set section ""
+        set port ""
+      } elseif {$section eq "conn" && [regexp {^\*([PI]) (\S+)} $line -> kind node]} {
+        dict set ends $node 1
+        if {$kind eq "P" && $port eq ""} {
+          set port $node
+        } elseif {$kind eq "I" && [regexp {^(.*):([^:]+)$} $node -> owner pin]} {
+          if {[dict exists $instances $owner]} {
+            set owner [dict get $instances $owner]
+          } else {
+            set owner [string map {\\ {}} $owner]
+          }
+          if {$owner in $block_names} {
+            dict lappend pin_caps $owner/[string map {\\ {}} $pin] [expr {$total * $unit}]
+          }
+        }
+      } elseif {$section eq "" && !$names_done && [regexp {^(\*\d+) (\S+)$} $line -> index name]
+                && [string map {\\ {}} $name] in $block_names} {
+        dict set instances $index [string map {\\ {}} $name]
+      }
+    } elseif {$section eq "cap" && [regexp {^(\S+) (\S+) (\S+) (\S+)\s*$} $line -> index one other value]} {
+      incr couplings
+      if {[dict exists $ends $one]} {
+        set line "$index $one $value"
+        incr grounded
+      } elseif {[dict exists $ends $other]} {
+        set line "$index $other $value"
+        incr grounded
+      }
+    }
+    if {$slashes && $names} {
+      set line [string map {/ \\/} $line]
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  dict set port_caps $spef $ports
+  puts "parasitics $spef: $grounded of $couplings coupling capacitors end on a port or pin of their net and are grounded there"
+  return $copy
+}
 proc read_parasitics {spef path} {
-  global work readable
+  global readable
   if {![dict exists $readable $spef]} {
-    set channel [open $spef]
-    set text [read $channel]
-    close $channel
-    set names [string first "*NAME_MAP" $text]
-    if {$names < 0} {
-      set names [string first "*D_NET" $text]
-    }
-    set header [string range $text 0 [expr {$names - 1}]]
-    dict set readable $spef $spef
-    if {[regexp -line {^\*DIVIDER\s+\|} $header]} {
-      set copy $work/[string map {/ _} [file normalize $spef]]
-      set channel [open $copy w]
-      puts -nonewline $channel [regsub -line {^\*DIVIDER\s+\|} $header "*DIVIDER /"][string map {/ \\/} [string range $text $names end]]
-      close $channel
-      dict set readable $spef $copy
-    }
+    dict set readable $spef [parasitics_copy $spef]
   }
   if {$path eq ""} {
     read_spef [dict get $readable $spef]
@@ -74,10 +151,17 @@ proc read_parasitics {spef path} {
     read_spef -path $path [dict get $readable $spef]
   }
 }
+proc drop_parasitics_copies {} {
+  global readable
+  dict for {spef copy} $readable {
+    file delete $copy
+  }
+}
 read_parasitics $top_out/parasitics/$tag.spef ""
 foreach {instance out} $blocks {
   read_parasitics $out/parasitics/$tag.spef $instance
 }
+drop_parasitics_copies
 
 # A loaded net without parasitics would be timed as ideal. Driver pins on no net, and nets with no
 # load, such as the tree builder's dummy loads, are counted apart. A listed name that is neither a
@@ -122,3 +206,35 @@ foreach line [split $annotation \n] {
 puts "parasitic annotation: $unconnected listed pins on no net, $unloaded listed drivers with no load"
 verdict [expr {$section ne "" && [llength $unresolved] == 0}] "[llength $unresolved] listed names that are neither a pin nor a net [lrange $unresolved 0 4]"
 verdict [expr {$section ne "" && [llength $missing] == 0}] "[llength $missing] loaded drivers without parasitics [lrange $missing 0 4]"
+
+# Each block port's net must carry at least the wire capacitance that the block's parasitics and the
+# level above's give it (the two D_NETs' totals, which leave out pin capacitance): a smaller figure
+# means that parasitics of the port node were lost in the reading.
+set scene [sta::cmd_scene]
+set short {}
+set unknown {}
+set ports_checked 0
+set shared 0
+foreach {instance out} $blocks {
+  foreach {port total} [dict get $port_caps $out/parasitics/$tag.spef] {
+    set net [get_nets -quiet $instance/$port]
+    if {$net eq ""} {
+      lappend unknown $instance/$port
+      continue
+    }
+    incr ports_checked
+    set flat [$net wire_capacitance $scene max]
+    if {[dict exists $pin_caps $instance/$port]} {
+      incr shared
+      foreach above [dict get $pin_caps $instance/$port] {
+        set total [expr {$total + $above}]
+      }
+    }
+    if {$flat < 0.999 * $total} {
+      lappend short [format "%s/%s %.2f fF of %.2f fF" $instance $port [expr {$flat * 1e15}] [expr {$total * 1e15}]]
+    }
+  }
+}
+puts "block ports: $ports_checked port nets compared with their block's parasitics, $shared of them with the level above's too"
+verdict [expr {[llength $unknown] == 0}] "[llength $unknown] block port nets of the parasitics not found in the netlist [lrange $unknown 0 4]"
+verdict [expr {[llength $short] == 0}] "[llength $short] block port nets with less capacitance than their block's parasitics give [lrange $short 0 4]"

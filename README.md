@@ -29,12 +29,14 @@ estimates merged into its input's extraction (flow/scripts/eco_wires.tcl), then 
 and the GDS, gives setup +6.2 ps at SS and hold +7.0 ps at FF in the command's own timing, with no
 slew, capacitance or fanout violation (top-signoff-6, runs/top-signoff-6.rst). `signoff run --record` gives **SIGNOFF PASS** at the top
 with all 29 checks, as it does at the lane (lane-signoff-6).
-Its own checks: scan shift 64 of 64 chains, four-state reset, reserved tracks, SLVT share, channels
-and clock-pin slew pass; the clock trunk (1,261.8 um off M6 and M7) and the timing model against the
-flat block (2,444 of 3,398 port slacks over 10 ps at SS) miss, and are listed, so the block is
-**not signed off**. Timed flat with the four lanes' netlists and parasitics, hold misses by 1.2 ps at FF
-on one path from u_lane3 into the packer, which the command's timing on the lanes' views reads at
-+7.0 ps or more; skew across the hierarchy passes (93.9 ps at SS, 60.6 ps at FF).
+Its own checks: scan shift 64 of 64 chains, four-state reset, reserved tracks, SLVT share, channels,
+clock-pin slew, skew across the hierarchy (93.9 ps at SS, 60.6 ps at FF) and flat timing with the
+four lanes' netlists and parasitics (setup +5.1 ps at SS, hold +7.0 ps at FF, both modes) pass; the
+clock trunk (1,261.8 um off M6 and M7) and the timing model against the flat block (2,444 of 3,398
+port slacks over 10 ps at SS on top-signoff-6) miss, and are listed, so the block is **not signed
+off**. The flat timing's earlier hold miss of 1.2 ps came from the flat reading, which dropped the
+coupling capacitance on the lanes' port nodes; the reading now keeps it and checks every port net
+against both levels' extractions (top-flat-1, runs/top-flat-1.rst).
 
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
 figure names the run record it comes from, in the commit that added that record. Figures before
@@ -44,8 +46,8 @@ typical-only model are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 943 ps, every mode and corner | +5.1 ps setup at SS, +10.0 ps hold at FF, extracted | lane-signoff-5 |
-| Core and fabric clocks, top | 943 ps and 1250 ps | after three ECO rounds: setup +6.2 ps at SS, hold +7.0 ps at FF, extracted, in both modes; flat with the four lanes: setup +5.1 ps at SS, hold -1.2 ps at FF into the packer from u_lane3, in both modes: **missed** | top-signoff-6 |
-| Clock skew across the hierarchy | 100 ps | 93.9 ps at SS, 60.6 ps at FF over every register and macro of the flattened block; the lane alone 48.4 ps | top-signoff-6, lane-signoff-5 |
+| Core and fabric clocks, top | 943 ps and 1250 ps | after three ECO rounds: setup +6.2 ps at SS, hold +7.0 ps at FF, extracted, in both modes; flat with the four lanes: setup +5.1 ps at SS, hold +7.0 ps at FF, in both modes | top-signoff-6, top-flat-1 |
+| Clock skew across the hierarchy | 100 ps | 93.9 ps at SS, 60.6 ps at FF over every register and macro of the flattened block; the lane alone 48.4 ps | top-flat-1, lane-signoff-5 |
 | Slew, capacitance, fanout | Liberty's limits | lane: none over; top: none over at any corner, lane inputs within their 120 ps; every port has a buffer | lane-signoff-4, top-signoff-6 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | bench `+test=workload` |
 | S-boxes per round | 8 to 16 | 16; 8 misses 943 ps by 383 ps in the AES unit | lane-synth-1 |
