@@ -122,6 +122,4 @@ What this run did not do
   Run again (``make build/pdcp_engine/reports/timing_model.pass``), it gives the same figures as on
   top-signoff-6: 2,444 of 3,398 port slacks over 10 ps at SS (up to 298.8 ps optimistic) and 1,774
   at FF (up to 185.2 ps), two port checks timed on one side only, and the core clock's insertion
-  13.8 ps under the flat at SS: FAIL, still listed. The ports whose nets gained capacitance are the
-  lanes', inside the block; the model's own ports are the top's, whose nets the reading did not
-  change.
+  13.8 ps under the flat at SS: FAIL, still listed. Why no figure moved was not read further.
