@@ -123,3 +123,42 @@ What this run did not do
   top-signoff-6: 2,444 of 3,398 port slacks over 10 ps at SS (up to 298.8 ps optimistic) and 1,774
   at FF (up to 185.2 ps), two port checks timed on one side only, and the core clock's insertion
   13.8 ps under the flat at SS: FAIL, still listed. Why no figure moved was not read further.
+
+The comparison's own tables (``build/pdcp_engine/views_work/model/``) were then read by port group,
+counting the differences over 10 ps (model slack minus flat slack; every one of them is optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - As constrained, SS
+     - No derate on either side, SS
+     - As constrained, FF
+   * - ``m_axi_rdata`` (inputs)
+     - setup 512 (up to 22.6 ps), hold 512 (29.2 ps)
+     - none
+     - setup 474, hold 512
+   * - ``cmd_data`` (inputs)
+     - setup 128 (23.1 ps), hold 128 (30.4 ps)
+     - none
+     - setup 128, hold 128
+   * - ``m_axi_wdata``, ``cpl_data``, ``m_axi_araddr``, ``m_axi_awaddr``, ``m_axi_wstrb`` (outputs)
+     - hold 512, 128, 70, 70, 64 (up to 22.6 ps)
+     - hold 512, 128, 70, 70, 64 (up to 23.8 ps)
+     - hold 97, 109, 0, 32, 6
+   * - ``scan_in``, ``scan_out``
+     - hold 128 (89.6 ps), 66 (32.5 ps)
+     - hold 100 (48.8 ps), 66 (34.2 ps)
+     - hold 128 (51.7 ps), 56 (17.3 ps)
+   * - ``cmd_ready``, ``cpl_valid`` (outputs)
+     - hold, up to 194.3 ps
+     - hold, up to 204.5 ps
+     - hold, up to 108.6 ps
+   * - ``fabric_rst_n`` (input, bounded by ``set_max_delay -ignore_clock_latency``)
+     - setup, 298.8 ps
+     - setup, 294.5 ps
+     - setup, 185.2 ps
+
+So the data inputs' differences are the 5% derates, which ``write_timing_model`` sets aside, and
+the outputs' are the single register-to-output arc taken from the latest path, which no derate
+setting changes; the reset input's is the third cause in signoff/pending. ``signoff/pending`` gives this as the timing model's fourth cause.
