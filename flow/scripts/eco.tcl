@@ -221,10 +221,15 @@ puts "eco: wires of $neighbours nets beside touched cells destroyed"
 
 # At the top the router then stopped on a flop's SE pin on an old scan-enable net far from any
 # touched cell, twice, the second time with the cells beside every pin of a rerouted net rerouted
-# too (top-route-3). The net kept its wire, so a worker must have ripped it up. Where the level
-# asks for it, every signal net is routed again, so that every signal pin gets its access points.
-# Clock nets keep their wires.
-if {[info exists eco_reroute_signals] && $eco_reroute_signals} {
+# too (top-route-3). The net kept its wire, so a worker must have ripped it up. The lane's second
+# round stopped the same way in a build from a clean checkout (u_in_buffer.side[124][0]/SE, no
+# cell moved near it, and running pin_access first did not help). So every signal net is routed
+# again in every round, at both levels, unless a level sets eco_reroute_signals to 0, so that every
+# signal pin gets its access points. Clock nets keep their wires.
+if {![info exists eco_reroute_signals]} {
+  set eco_reroute_signals 1
+}
+if {$eco_reroute_signals} {
   set signals 0
   foreach net [[block] getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
