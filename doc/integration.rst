@@ -413,6 +413,12 @@ into ``build/pdcp_engine/views/``. The lane's own views, which the top is built 
 
 ``make views-lane`` and ``make views-top`` build one level's views. The Liberty models are written
 without the clock ports' driving cell, which the timing model would otherwise add to every arc.
+Each data input's setup and hold values in the top's models include the block's 5% derates, which
+the timing model writer leaves out, so the chip's own derates apply to its side of the path only.
+Each register-to-output arc is one delay, taken from the latest path: at the outputs the model's
+hold slack reads about 20 ps optimistic at SS (``cpl_valid`` and ``cmd_ready`` up to 194 ps), so hold at
+the block's outputs should be judged on the netlist and SPEF views, not on the model
+(top-flat-1).
 
 Open items
 ----------
@@ -435,6 +441,8 @@ notes describe; the ``signoff`` command's own checks pass on it (``runs/top-sign
      - 281 um of trunk wire on M2 to M4, against 5,161 um on M5 and M6
      - lane-signoff-5
    * - the top's timing model
-     - 2,444 of 3,398 port slacks more than 10 ps from the flat block at SS, up to 298.8 ps; the
-       core clock's earliest insertion 13.8 ps under the flat at SS
-     - top-signoff-6
+     - 1,084 of 3,398 port slacks more than 10 ps from the flat block at SS and 448 at FF, up to
+       298.8 ps: output hold (the model's register-to-output arcs come from the latest path),
+       ``scan_in`` hold and the reset inputs' setup; every data input within 10 ps; the core
+       clock's earliest insertion 13.8 ps under the flat at SS
+     - top-flat-1

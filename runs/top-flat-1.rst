@@ -162,3 +162,45 @@ counting the differences over 10 ps (model slack minus flat slack; every one of 
 So the data inputs' differences are the 5% derates, which ``write_timing_model`` sets aside, and
 the outputs' are the single register-to-output arc taken from the latest path, which no derate
 setting changes; the reset input's is the third cause in signoff/pending. ``signoff/pending`` gives this as the timing model's fourth cause.
+
+Derates in the top's timing model
+---------------------------------
+
+``flow/scripts/views_top.tcl`` now takes each input's slacks in the view session with the derates
+and again without them, after the model is written, and adds the difference, rise and fall apart,
+to that input's setup or hold values in the model. The mode's input delays count from a register's
+clock pin inside the block (``at_mean_arrival``); that pin's derated arrival is part of the
+difference but not of the block's checks, so it is taken out again for the clock of each input's
+worst path. A first form without that step put every data input 20 ps pessimistic at SS (2,160
+port slacks over 10 ps). Inputs with no clocked path in the functional mode (the two resets and the
+64 ``scan_in`` bits) keep the values written. Outputs keep their arcs, since one register-to-output
+delay serves setup and hold at the level above alike.
+
+``make build/pdcp_engine/views/pdcp_engine_slow.lib build/pdcp_engine/reports/timing_model.pass``
+on top-signoff-6 (the view sessions add the derates to 341 inputs, at most 33.7 ps at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port slacks over 10 ps, before
+     - After
+     - Largest optimistic
+     - Largest pessimistic
+   * - SS
+     - 2,444
+     - 1,084
+     - 298.8 ps (``fabric_rst_n`` setup)
+     - 17.4 ps
+   * - FF
+     - 1,774
+     - 448
+     - 182.8 ps
+     - 16.2 ps
+
+Every data input is now within 10 ps at both corners. What is left are output hold
+(``m_axi_wdata``, ``cpl_data``, ``m_axi_araddr``, ``m_axi_awaddr``, ``m_axi_wstrb`` about 20 ps at SS,
+``cpl_valid`` and ``cmd_ready`` up to 194.3 ps), ``scan_in`` hold (89.6 ps at SS) and the resets'
+setup: FAIL, listed. The check's second comparison, with no derate on either side, now reads more
+differences (2,414 at SS), since the model's inputs carry the derates and the flat side there has
+none; the comparison as constrained is the one the bound applies to.

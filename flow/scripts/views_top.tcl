@@ -43,6 +43,65 @@ require {$section ne "" && [llength $missing] == 0} "[llength $missing] loaded d
 set model $views/$::env(LEVEL)_$::env(VIEW_CORNER).lib
 write_timing_model -library_name $::env(LEVEL)_$::env(VIEW_CORNER) $model
 
+# Derates in the inputs' checks. write_timing_model sets the SDC's derates aside, so each input's
+# setup and hold times leave out the 5% on the block's own data and clock paths, which read 22.6 ps
+# of setup and 30.4 ps of hold optimistic at SS on the data inputs against the flat block
+# (top-flat-1). Each input's slacks are taken here with the derates and again without them, and the
+# difference, rise and fall apart, is added to that input's setup or hold values in the model. The
+# mode's input delays count from a register's clock pin inside the block (at_mean_arrival), whose
+# derated arrival is part of that difference but not of the block's checks, since the level above
+# budgets from its own clock; it is taken out again, for the clock of each input's worst path.
+# Outputs keep their arcs: a register-to-output arc is one delay for both setup and hold at the
+# level above, so no single shift is right for both.
+proc reference_arrivals {} {
+  set arrivals [dict create]
+  foreach key [array names ::clock_arrival::chosen] {
+    set clock_name [lindex [split $key ,] 0]
+    set pin $::clock_arrival::chosen($key)
+    dict set arrivals $clock_name max [get_property $pin arrival_max_rise]
+    dict set arrivals $clock_name min [get_property $pin arrival_min_rise]
+  }
+  return $arrivals
+}
+proc input_clocks {} {
+  set clocks [dict create]
+  foreach port [all_inputs] {
+    set ends [find_timing_paths -from $port -path_delay max]
+    if {[llength $ends]} {
+      set clock [get_property [lindex $ends 0] startpoint_clock]
+      if {$clock ni {"" NULL}} {
+        dict set clocks [get_full_name $port] [get_name $clock]
+      }
+    }
+  }
+  return $clocks
+}
+proc input_slacks {} {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set slacks [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_sources} {
+      continue
+    }
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      set slack [get_property $port $property]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        dict set slacks $name $property $slack
+      }
+    }
+  }
+  return $slacks
+}
+set derated_slacks [input_slacks]
+set derated_references [reference_arrivals]
+set input_clock_names [input_clocks]
+
 # Clock insertion delays. write_timing_model picks each clock's earliest and latest sink by its
 # latency, which for a lane is the arrival at its clock pin plus the lane's own tree (the lane
 # view's clock tree paths), but then writes the pin arrival alone: the core clock's latest came out
@@ -84,6 +143,8 @@ foreach {corner view} [split [string trim $::env(LEVEL_BLOCK_LIBS)]] {
 require {[dict size $block_views] > 0} "no block view at the $::env(VIEW_CORNER) corner"
 
 unset_timing_derate
+set underated_slacks [input_slacks]
+set underated_references [reference_arrivals]
 set insertion [dict create]
 set insertion_tree [dict create]
 foreach clock [all_clocks] {
@@ -140,6 +201,65 @@ foreach clock_name [dict keys $insertion] {
     }
   }
 }
+
+# the derates' share of each input's slack, into its setup (max) and hold (min) values
+set shifted 0
+set largest 0.0
+set unclocked [dict create]
+dict for {name derated} $derated_slacks {
+  set start [string first "pin(\"$name\") \{" $text]
+  require {$start >= 0} "no input pin $name in the model"
+  set end [string first "pin(\"" $text [expr {$start + 5}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set body [string range $text $start [expr {$end - 1}]]
+  set changed 0
+  foreach {check side} {setup max hold min} {
+    set at 0
+    while {[set at [string first "timing_type : ${check}_" $body $at]] >= 0} {
+      foreach edge {rise fall} {
+        set property slack_${side}_$edge
+        if {![dict exists $derated $property] || ![dict exists $underated_slacks $name $property]} {
+          continue
+        }
+        set delta [expr {[dict get $underated_slacks $name $property] - [dict get $derated $property]}]
+        if {![dict exists $input_clock_names $name]} {
+          # a path bound by set_max_delay alone, such as a reset's, whose model arc is not a check
+          dict set unclocked $name 1
+          continue
+        }
+        set clock_name [dict get $input_clock_names $name]
+        require {[dict exists $derated_references $clock_name]} "no reference pin of $clock_name"
+        set launch [expr {[dict get $derated_references $clock_name $side] - [dict get $underated_references $clock_name $side]}]
+        set delta [expr {$delta - ($side eq "max" ? $launch : -$launch)}]
+        if {$delta <= 0} {
+          continue
+        }
+        set head [string first "${edge}_constraint(scalar) \{" $body $at]
+        set next [string first "timing()" $body $at]
+        if {$head < 0 || ($next >= 0 && $head > $next)} {
+          continue
+        }
+        set open [string first {values("} $body $head]
+        set close [string first {")} $body [expr {$open + 8}]]
+        require {$open >= 0 && $close > $open} "no $edge $check value at $name in the model"
+        set value [string range $body [expr {$open + 8}] [expr {$close - 1}]]
+        require {[string is double -strict $value]} "unparsed $edge $check value $value at $name in the model"
+        set body [string replace $body [expr {$open + 8}] [expr {$close - 1}] [format %.5f [expr {$value + $delta}]]]
+        set largest [expr {max($largest, $delta)}]
+        set changed 1
+      }
+      incr at
+    }
+  }
+  if {$changed} {
+    set text [string replace $text $start [expr {$end - 1}] $body]
+    incr shifted
+  }
+}
+puts [format "timing model: derates added to the checks of %d inputs, at most %.1f ps; %d inputs with no clocked path left as written (%s)" $shifted $largest [dict size $unclocked] [dict keys $unclocked]]
+
 set channel [open $model w]
 puts -nonewline $channel $text
 close $channel
