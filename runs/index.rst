@@ -640,13 +640,13 @@ the SRAMs' typical-only model are estimates.
      - :doc:`top-signoff-6`
    * - top-flat-1
      - pdcp_engine
-     - top-signoff-6 timed flat again with the lanes' port coupling kept (``measure_flat_design.tcl``)
+     - top-signoff-6 timed flat again with the lanes' port coupling kept (``measure_flat_design.tcl``), and its timing model written again with the inputs' derates
      - +5.1 flat
      - 0
      - +7.0 flat at FF
      -
      -
-     - flat timing passes in both modes and corners; skew 93.9 ps SS, 60.6 ps FF
+     - flat timing passes in both modes and corners; skew 93.9 ps SS, 60.6 ps FF; timing model with the inputs' derates: 1,084 (SS) and 448 (FF) of 3,398 port slacks over 10 ps
      - :doc:`top-flat-1`
    * - top-cts-3
      - pdcp_engine

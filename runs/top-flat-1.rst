@@ -6,7 +6,8 @@ The flat timing of top-signoff-6 missed hold by 1.2 ps at FF on one path, from u
 modes. The ``signoff`` command, timing the same layout with the lanes' views, read that endpoint at
 +20.8 ps. This run finds the cause in the flat reading, fixes the reading, and measures the
 top-signoff-6 layout again: its databases, its sign-off output and the lanes' (lane-signoff-6) are
-the same, and only ``flow/checks/measure_flat_design.tcl`` changed.
+the same. Only the flat reading (``flow/checks/measure_flat_design.tcl``) changed, and, in the last
+section, the script that writes the top's timing model.
 
 Cause
 -----
