@@ -38,6 +38,13 @@ off**. The flat timing's earlier hold miss of 1.2 ps came from the flat reading,
 coupling capacitance on the lanes' port nodes; the reading now keeps it and checks every port net
 against both levels' extractions (top-flat-1, runs/top-flat-1.rst).
 
+A build from a clean checkout (`make signoff`, the run for release 1.0) has not finished yet. Its
+first attempt stopped in the lane's second ECO round on a pin that the router gave no access point
+(DRT-1231), so every ECO round now routes every signal net again at both levels, as the top's
+rounds already did; the lane's rounds of lane-signoff-6 did not, so the rebuilt lane will differ
+from it. The figures below are those of lane-signoff-5/6 and top-signoff-6 until that run is
+recorded.
+
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
 figure names the run record it comes from, in the commit that added that record. Figures before
 the clock tree have ideal clocks and estimated wires. Figures that rest on the SRAMs'
