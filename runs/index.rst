@@ -648,6 +648,16 @@ the SRAMs' typical-only model are estimates.
      -
      - flat timing passes in both modes and corners; skew 93.9 ps SS, 60.6 ps FF; timing model with the inputs' derates: 1,084 (SS) and 448 (FF) of 3,398 port slacks over 10 ps
      - :doc:`top-flat-1`
+   * - release-build-1
+     - pdcp_lane
+     - ``make signoff`` from a clean checkout: stopped in the lane's second ECO round (DRT-1231)
+     -
+     -
+     -
+     -
+     - stopped
+     - every ECO round now routes every signal net again
+     - :doc:`release-build-1`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair
