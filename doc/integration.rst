@@ -392,7 +392,8 @@ into ``build/pdcp_engine/views/``. The lane's own views, which the top is built 
      - ``make views``
    * - Liberty
      - timing model at the slow, fast and typical corners, each written with that corner alone,
-       with both clocks, their insertion delays and every port's arcs
+       with both clocks, their insertion delays and every port's arcs, with an early-side model at
+       each corner (``_early.lib``) for hold at the outputs
      - ``make views``
    * - netlist
      - the routed Verilog netlist, with the scan chains in it
@@ -415,10 +416,21 @@ into ``build/pdcp_engine/views/``. The lane's own views, which the top is built 
 without the clock ports' driving cell, which the timing model would otherwise add to every arc.
 Each data input's setup and hold values in the top's models include the block's 5% derates, which
 the timing model writer leaves out, so the chip's own derates apply to its side of the path only.
-Each register-to-output arc is one delay, taken from the latest path: at the outputs the model's
-hold slack reads about 20 ps optimistic at SS (``cpl_valid`` and ``cmd_ready`` up to 194 ps), so hold at
-the block's outputs should be judged on the netlist and SPEF views, not on the model
-(top-flat-1).
+The reset inputs' setup values are those of the block's latency-free bound (``set_max_delay
+-ignore_clock_latency``): the latest path from the pin to a synchronizer's first flop plus that
+flop's setup, with no credit for the block's clock latency. The model is a pair at each corner:
+``pdcp_engine_CORNER.lib`` for the late side and ``pdcp_engine_CORNER_early.lib`` for the early
+side, which differs only in its register-to-output arcs, each moved from the latest path to the
+earliest. Read both, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max pdcp_engine_slow.lib
+   read_liberty -corner slow -min pdcp_engine_slow_early.lib
+
+Like a cell's arcs, the outputs' arcs carry no derate, so the chip's derates apply to them. Read alone,
+the late model times hold at the block's outputs on the latest path, which is up to about 200 ps
+optimistic.
 
 Open items
 ----------
@@ -441,8 +453,8 @@ notes describe; the ``signoff`` command's own checks pass on it (``runs/top-sign
      - 281 um of trunk wire on M2 to M4, against 5,161 um on M5 and M6
      - lane-signoff-5
    * - the top's timing model
-     - 1,084 of 3,398 port slacks more than 10 ps from the flat block at SS and 448 at FF, up to
-       298.8 ps: output hold (the model's register-to-output arcs come from the latest path),
-       ``scan_in`` hold and the reset inputs' setup; every data input within 10 ps; the core
-       clock's earliest insertion 13.8 ps under the flat at SS
-     - top-flat-1
+     - 104 of 3,400 port slacks more than 10 ps from the flat block at SS and 86 at FF, up to
+       62.4 ps: ``scan_in`` hold (the writer's values, and the lanes' models without derate in
+       their checks) and ``m_axi_wready`` (15.7 ps); every output, data input and reset within
+       10 ps; the core clock's earliest insertion 13.8 ps under the flat at SS
+     - top-model-1

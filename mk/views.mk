@@ -3,7 +3,7 @@
 VIEW_THREADS ?= 2
 VIEW_MODES := func shift
 TOP_VIEW_CORNERS := slow fast typical
-TOP_VIEWS := $(BUILD)/$(TOP)/views/$(TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib)
+TOP_VIEWS := $(BUILD)/$(TOP)/views/$(TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD)/$(TOP)/views/$(TOP)_$(corner).lib $(BUILD)/$(TOP)/views/$(TOP)_$(corner)_early.lib)
 handoff_views = $(foreach suffix,.gds .v .spef $(VIEW_MODES:%=_%.sdc),$(BUILD)/$(1)/views/$(1)$(suffix))
 
 # $(call view_session,LEVEL,SCRIPT,LOG,SETTINGS): an openroad session on the level's final database
@@ -67,7 +67,7 @@ define flat_folder
 endef
 
 # both corners run, and each writes its report, before the verdict
-$(MODEL_CHECK): $(MODEL_CORNERS:%=$(BUILD)/$(TOP)/views/$(TOP)_%.lib) $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level).spef) \
+$(MODEL_CHECK): $(MODEL_CORNERS:%=$(BUILD)/$(TOP)/views/$(TOP)_%.lib) $(MODEL_CORNERS:%=$(BUILD)/$(TOP)/views/$(TOP)_%_early.lib) $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level).spef) \
   flow/checks/measure_timing_model.tcl flow/checks/measure_flat_design.tcl flow/scripts/views_sdc.tcl flow/constraints/$(TOP)_func.sdc
 	@rm -f $@
 	@mkdir -p $(@D) $(BUILD)/$(TOP)/logs
@@ -77,7 +77,7 @@ $(MODEL_CHECK): $(MODEL_CORNERS:%=$(BUILD)/$(TOP)/views/$(TOP)_%.lib) $(foreach 
 	  $(model_env) MEASURE_SIDE=flat MEASURE_CORNER=$$corner $(MEASURE_STA) flow/checks/measure_timing_model.tcl \
 	    > $(BUILD)/$(TOP)/logs/timing_model_flat_$$corner.log 2>&1 || { tail -20 $(BUILD)/$(TOP)/logs/timing_model_flat_$$corner.log; exit 1; }; \
 	  $(model_env) MEASURE_SIDE=model MEASURE_CORNER=$$corner MEASURE_LIBERTY=$(PROJECT_ROOT)/$(BUILD)/$(TOP)/views/$(TOP)_$$corner.lib \
-	    MEASURE_REPORT=$(BUILD)/$(TOP)/reports/timing_model_$$corner.txt $(MEASURE_STA) flow/checks/measure_timing_model.tcl \
+	    MEASURE_LIBERTY_EARLY=$(PROJECT_ROOT)/$(BUILD)/$(TOP)/views/$(TOP)_$${corner}_early.lib MEASURE_REPORT=$(BUILD)/$(TOP)/reports/timing_model_$$corner.txt $(MEASURE_STA) flow/checks/measure_timing_model.tcl \
 	    > $(BUILD)/$(TOP)/logs/timing_model_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(Insertion|Differences|pass|FAIL|TIMING MODEL)" $(BUILD)/$(TOP)/logs/timing_model_$$corner.log; \
 	done; exit $$status
@@ -148,9 +148,10 @@ reports-fails:
 	@echo "the hand-off figures fail on their bad inputs, as they must"
 
 # Bad inputs: the lane's abstract with one piece of a supply strap taken out, which leaves a gap in
-# the strap; the top's abstract with a reserved M7 track obstructed and the last strip gone; and
-# the top's slow model written with the clock drivers of the committed SDC, whose insertion delays
-# must then miss the flat ones
+# the strap; the top's abstract with a reserved M7 track obstructed and the last strip gone; the
+# top's slow model written with the clock drivers of the committed SDC, whose insertion delays
+# must then miss the flat ones; and the slow model with its late side given as the early side too,
+# whose output hold must then miss (cpl_valid's latest path is about 190 ps after its earliest)
 VIEW_CASES := $(MEASURE_CASES)/views
 views-fails: $(TOP_VIEWS) $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/6_final.spef $(LANE_VIEWS) \
   $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).v $(BUILD)/$(level)/views/$(level).spef)
@@ -175,8 +176,16 @@ views-fails: $(TOP_VIEWS) $(BUILD)/$(TOP)/6_final.odb $(BUILD)/$(TOP)/6_final.sp
 	$(model_env) MEASURE_TABLES=$(PROJECT_ROOT)/$(VIEW_CASES) MEASURE_WORK=$(PROJECT_ROOT)/$(VIEW_CASES) MEASURE_SIDE=flat MEASURE_CORNER=slow \
 	  $(MEASURE_STA) flow/checks/measure_timing_model.tcl > $(VIEW_CASES)/flat_slow.log 2>&1 || { tail -20 $(VIEW_CASES)/flat_slow.log; exit 1; }
 	if $(model_env) MEASURE_TABLES=$(PROJECT_ROOT)/$(VIEW_CASES) MEASURE_WORK=$(PROJECT_ROOT)/$(VIEW_CASES) MEASURE_SIDE=model MEASURE_CORNER=slow \
-	  MEASURE_LIBERTY=$(PROJECT_ROOT)/$(VIEW_CASES)/$(TOP)_slow.lib MEASURE_REPORT=$(VIEW_CASES)/timing_model_slow.txt \
+	  MEASURE_LIBERTY=$(PROJECT_ROOT)/$(VIEW_CASES)/$(TOP)_slow.lib \
+	  MEASURE_LIBERTY_EARLY=$(PROJECT_ROOT)/$(BUILD)/$(TOP)/views/$(TOP)_slow_early.lib MEASURE_REPORT=$(VIEW_CASES)/timing_model_slow.txt \
 	  $(MEASURE_STA) flow/checks/measure_timing_model.tcl > $(VIEW_CASES)/model_slow.log 2>&1; then \
 	  echo "the timing model check passed a model with the clock drivers in it"; exit 1; fi
 	grep -E "^FAIL [1-9][0-9]* insertion delays over $(MODEL_BOUND_PS) ps from the flat$$" $(VIEW_CASES)/timing_model_slow.txt
+	sed 's/^library (\(.*\)) {$$/library (\1_early) {/' $(BUILD)/$(TOP)/views/$(TOP)_slow.lib > $(VIEW_CASES)/$(TOP)_slow_early.lib
+	if $(model_env) MEASURE_TABLES=$(PROJECT_ROOT)/$(VIEW_CASES) MEASURE_WORK=$(PROJECT_ROOT)/$(VIEW_CASES) MEASURE_SIDE=model MEASURE_CORNER=slow \
+	  MEASURE_LIBERTY=$(PROJECT_ROOT)/$(BUILD)/$(TOP)/views/$(TOP)_slow.lib \
+	  MEASURE_LIBERTY_EARLY=$(PROJECT_ROOT)/$(VIEW_CASES)/$(TOP)_slow_early.lib MEASURE_REPORT=$(VIEW_CASES)/timing_model_late_only.txt \
+	  $(MEASURE_STA) flow/checks/measure_timing_model.tcl > $(VIEW_CASES)/model_late_only.log 2>&1; then \
+	  echo "the timing model check passed a model whose early side is its late side"; exit 1; fi
+	grep -E "^  cpl_valid +hold_rise " $(VIEW_CASES)/timing_model_late_only.txt | head -1 | awk '$$NF > $(MODEL_BOUND_PS) { found = 1 } END { exit !found }'
 	@echo "the abstract and timing model checks fail on their bad inputs, as they must"

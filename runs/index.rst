@@ -648,6 +648,16 @@ the SRAMs' typical-only model are estimates.
      -
      - flat timing passes in both modes and corners; skew 93.9 ps SS, 60.6 ps FF; timing model with the inputs' derates: 1,084 (SS) and 448 (FF) of 3,398 port slacks over 10 ps
      - :doc:`top-flat-1`
+   * - top-model-1
+     - pdcp_engine
+     - top-signoff-6's timing model written again: an early-side model for output hold, the resets' latency-free setup, port nets found through the database
+     -
+     -
+     -
+     -
+     -
+     - timing model: 104 (SS) and 86 (FF) of 3,400 port slacks over 10 ps, all ``scan_in`` hold but ``m_axi_wready``
+     - :doc:`top-model-1`
    * - release-build-1
      - pdcp_lane
      - ``make signoff`` from a clean checkout: stopped in the lane's second ECO round (DRT-1231)

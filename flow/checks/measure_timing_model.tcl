@@ -119,10 +119,19 @@ foreach vt {L SL R} {
 foreach macro [need_env MEASURE_MACROS] {
   read_liberty $lib_dir/$macro.lib
 }
-read_liberty $liberty
-set cell [get_lib_cells -quiet */$cell_name]
+# The model is a pair: the late side's Liberty and the early side's, whose register-to-output arcs
+# are the earliest paths.
+set early [need_env MEASURE_LIBERTY_EARLY]
+need_file $early "early timing model"
+read_liberty -max $liberty
+read_liberty -min $early
+set cell [get_lib_cells -quiet [file rootname [file tail $liberty]]/$cell_name]
 if {[llength $cell] != 1} {
   puts "FAIL no cell $cell_name in $liberty"
+  exit 1
+}
+if {[llength [get_lib_cells -quiet [file rootname [file tail $early]]/$cell_name]] != 1} {
+  puts "FAIL no cell $cell_name in $early"
   exit 1
 }
 
@@ -275,7 +284,7 @@ set underated [largest_first $underated]
 set insertion_differences [largest_first $insertion_differences]
 set ::report [open $report_path w]
 
-say "[get_name $cell] ($liberty) against the flat layout at $corner, [file tail $mode_sdc] without clock drivers"
+say "[get_name $cell] ($liberty, early side $early) against the flat layout at $corner, [file tail $mode_sdc] without clock drivers"
 say "Slacks in ps, budgets from the clock edge at the port. A difference is model minus flat: positive is an optimistic model."
 say "[llength $differences] slacks compared at [dict size $flat] port bits, $untimed untimed on both sides"
 say "pins of the model only, without timing: [join $extra {, }]"

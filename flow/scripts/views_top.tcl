@@ -51,8 +51,7 @@ write_timing_model -library_name $::env(LEVEL)_$::env(VIEW_CORNER) $model
 # mode's input delays count from a register's clock pin inside the block (at_mean_arrival), whose
 # derated arrival is part of that difference but not of the block's checks, since the level above
 # budgets from its own clock; it is taken out again, for the clock of each input's worst path.
-# Outputs keep their arcs: a register-to-output arc is one delay for both setup and hold at the
-# level above, so no single shift is right for both.
+# Outputs are moved further down.
 proc reference_arrivals {} {
   set arrivals [dict create]
   foreach key [array names ::clock_arrival::chosen] {
@@ -63,18 +62,105 @@ proc reference_arrivals {} {
   }
   return $arrivals
 }
+# The clock of each input's worst path, the latest one or, where setup is cut (scan_in in this
+# mode), the earliest.
 proc input_clocks {} {
   set clocks [dict create]
   foreach port [all_inputs] {
-    set ends [find_timing_paths -from $port -path_delay max]
-    if {[llength $ends]} {
-      set clock [get_property [lindex $ends 0] startpoint_clock]
-      if {$clock ni {"" NULL}} {
-        dict set clocks [get_full_name $port] [get_name $clock]
+    foreach side {max min} {
+      set ends [find_timing_paths -from $port -path_delay $side]
+      if {[llength $ends]} {
+        set clock [get_property [lindex $ends 0] startpoint_clock]
+        if {$clock ni {"" NULL}} {
+          dict set clocks [get_full_name $port] [get_name $clock]
+          break
+        }
       }
     }
   }
   return $clocks
+}
+
+# Arrivals at the driver of each output port, latest and earliest, rise and fall. Each output's
+# model arc is one register-to-output delay from one clock, written from the latest path without
+# derate.
+proc output_arrivals {} {
+  set arrivals [dict create]
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    # the port's net by the database, as a port's net need not carry the port's name
+    set term [[block] findBTerm $name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set net [get_nets -quiet [[$term getNet] getName]]
+    if {$net eq ""} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    foreach kind {max min} {
+      foreach edge {rise fall} {
+        set value [get_property $drivers arrival_${kind}_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e9} {
+          dict set arrivals $name $kind $edge $value
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Inputs bounded by set_max_delay -ignore_clock_latency alone (the resets): the bound, from the
+# session's constraints as written back, since the model has no latency-free check of its own.
+proc latency_free_bounds {path} {
+  set channel [open $path]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set bounds [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^set_max_delay } $line] || [string first "-ignore_clock_latency" $line] < 0 || [string first " -to " $line] >= 0 || [string first " -from " $line] < 0} {
+      continue
+    }
+    require {[regexp {\s([-0-9.eE]+)\s*$} $line -> value]} "unparsed set_max_delay: $line"
+    foreach {-> name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+      dict set bounds $name $value
+    }
+  }
+  return $bounds
+}
+
+# For each such input, rise and fall: the setup value that gives the model the slack of the
+# latency-free check, the bound less the port's arrival and the worst slack from it, that is the
+# latest data path from the port plus the setup at its end. The worst path may end where a constant
+# stops it rather than at a flop, so the one value serves every clock's arc of the pin.
+proc latency_free_setups {bounds} {
+  set setups [dict create]
+  dict for {name bound} $bounds {
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_from $port -path_delay max]
+      require {[llength $ends] > 0} "no $edge path from $name"
+      set end [lindex $ends 0]
+      foreach other $ends {
+        if {[get_property $other slack] < [get_property $end slack]} {
+          set end $other
+        }
+      }
+      set start ""
+      foreach point [get_property $end points] {
+        if {[get_full_name [get_property $point pin]] ne $name} {
+          break
+        }
+        set start [get_property $point arrival]
+      }
+      require {$start ne ""} "no arrival at $name on its worst path"
+      dict set setups $name $edge [expr {$bound - $start - [get_property $end slack]}]
+    }
+  }
+  return $setups
 }
 proc input_slacks {} {
   set clock_sources {}
@@ -101,6 +187,9 @@ proc input_slacks {} {
 set derated_slacks [input_slacks]
 set derated_references [reference_arrivals]
 set input_clock_names [input_clocks]
+write_sdc -no_timestamp $work/session_$::env(VIEW_CORNER).sdc
+set bounds [latency_free_bounds $work/session_$::env(VIEW_CORNER).sdc]
+set reset_setups [latency_free_setups $bounds]
 
 # Clock insertion delays. write_timing_model picks each clock's earliest and latest sink by its
 # latency, which for a lane is the arrival at its clock pin plus the lane's own tree (the lane
@@ -145,6 +234,7 @@ require {[dict size $block_views] > 0} "no block view at the $::env(VIEW_CORNER)
 unset_timing_derate
 set underated_slacks [input_slacks]
 set underated_references [reference_arrivals]
+set underated_outputs [output_arrivals]
 set insertion [dict create]
 set insertion_tree [dict create]
 foreach clock [all_clocks] {
@@ -258,10 +348,101 @@ dict for {name derated} $derated_slacks {
     incr shifted
   }
 }
-puts [format "timing model: derates added to the checks of %d inputs, at most %.1f ps; %d inputs with no clocked path left as written (%s)" $shifted $largest [dict size $unclocked] [dict keys $unclocked]]
+puts [format "timing model: derates added to the checks of %d inputs, at most %.1f ps; %d inputs with no clocked path (%s)" $shifted $largest [dict size $unclocked] [dict keys $unclocked]]
 
+# The body of pin NAME in TEXT: its start and the start of the next pin.
+proc pin_span {text name} {
+  set start [string first "pin(\"$name\") \{" $text]
+  require {$start >= 0} "no pin $name in the model"
+  set end [string first "pin(\"" $text [expr {$start + 5}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  return [list $start $end]
+}
+
+# The latency-free inputs' setup values, rise and fall, on each clock's setup arc of the pin.
+# write_timing_model counts them from the clock pin with the capture flop's latency, which the bound
+# leaves out, and writes no fall value.
+set reset_rows {}
+dict for {name values} $reset_setups {
+  require {[dict exists $unclocked $name]} "$name is bounded without latency but has a clocked path"
+  lassign [pin_span $text $name] start end
+  set body [string range $text $start [expr {$end - 1}]]
+  set arcs 0
+  set at 0
+  while {[set at [string first "timing_type : setup_rising;" $body $at]] >= 0} {
+    set next [string first "timing()" $body $at]
+    set head [string first "rise_constraint(scalar) \{" $body $at]
+    set open [string first {values("} $body $head]
+    set close [string first {")} $body [expr {$open + 8}]]
+    set brace [string first "\}" $body $close]
+    require {$head >= 0 && $open >= 0 && $close > $open && $brace > $close && ($next < 0 || $brace < $next)} "no rise setup value of $name in the model"
+    require {[string first "fall_constraint" [string range $body $at [expr {$next < 0 ? "end" : $next - 1}]]] < 0} "a fall setup value of $name in the model already"
+    set old [string range $body [expr {$open + 8}] [expr {$close - 1}]]
+    set fall [format "\n        fall_constraint(scalar) \{\n          values(\"%.5f\");\n        \}" [dict get $values fall]]
+    set body [string replace $body [expr {$open + 8}] $brace "[format %.5f [dict get $values rise]]\");\n        \}$fall"]
+    lappend reset_rows [format "%s %.1f -> %.1f ps (rise), %.1f ps (fall)" $name $old [dict get $values rise] [dict get $values fall]]
+    incr arcs
+    incr at
+  }
+  require {$arcs > 0} "no setup arc of $name in the model"
+  set text [string replace $text $start [expr {$end - 1}] $body]
+}
+dict for {name -} $unclocked {
+  require {[dict exists $reset_setups $name]} "$name has no clocked path and no latency-free bound"
+}
+puts "timing model: latency-free setup of [join $reset_rows {, }]"
+
+# Outputs. Each register-to-output arc is the latest path without derate, which the level above
+# derates as it does any cell arc (the model's output setup slacks are within 0.6 ps of the flat
+# block's, derated or not, top-flat-1). A second model, for the early side (read_liberty -min),
+# moves each arc to the earliest path, so that the level above times hold on it as the flat block
+# does. The shift, the earliest less the latest arrival at the port's driver, rise and fall apart
+# and without derate, is added to every entry of the arc's delay table; the transition tables stay.
+proc early_outputs {text} {
+  global underated_outputs
+  set count 0
+  set range {}
+  dict for {name arrivals} $underated_outputs {
+    lassign [pin_span $text $name] start end
+    set body [string range $text $start [expr {$end - 1}]]
+    if {[string first "timing_type : rising_edge;" $body] < 0} {
+      continue
+    }
+    foreach edge {rise fall} {
+      require {[dict exists $arrivals min $edge] && [dict exists $arrivals max $edge]} "no $edge arrivals at output $name"
+      set shift [expr {[dict get $arrivals min $edge] - [dict get $arrivals max $edge]}]
+      set head [string first "cell_$edge\(" $body]
+      set open [string first {values("} $body $head]
+      set close [string first {")} $body [expr {$open + 8}]]
+      require {$head >= 0 && $open >= 0 && $close > $open} "no $edge delay table at output $name in the model"
+      set values {}
+      foreach value [split [string range $body [expr {$open + 8}] [expr {$close - 1}]] ,] {
+        require {[string is double -strict [string trim $value]]} "unparsed delay $value at output $name in the model"
+        lappend values [format %.5f [expr {[string trim $value] + $shift}]]
+      }
+      set body [string replace $body [expr {$open + 8}] [expr {$close - 1}] [join $values ,]]
+      lappend range $shift
+    }
+    set text [string replace $text $start [expr {$end - 1}] $body]
+    incr count
+  }
+  require {$count > 0} "no output arc moved to its earliest path"
+  set range [lsort -real $range]
+  puts [format "timing model: early arcs of %d outputs moved by %.1f to %.1f ps" $count [lindex $range 0] [lindex $range end]]
+  return $text
+}
+set late_text $text
+set early_text [early_outputs $text]
+set library $::env(LEVEL)_$::env(VIEW_CORNER)
+require {[string first "library ($library) \{" $early_text] == 0} "no library header in the model"
+set early_text [string replace $early_text 0 [expr {[string length "library ($library)"] - 1}] "library (${library}_early)"]
 set channel [open $model w]
-puts -nonewline $channel $text
+puts -nonewline $channel $late_text
+close $channel
+set channel [open $views/${library}_early.lib w]
+puts -nonewline $channel $early_text
 close $channel
 
 if {$::env(VIEW_CORNER) ne "slow"} {

@@ -32,8 +32,8 @@ with all 29 checks, as it does at the lane (lane-signoff-6).
 Its own checks: scan shift 64 of 64 chains, four-state reset, reserved tracks, SLVT share, channels,
 clock-pin slew, skew across the hierarchy (93.9 ps at SS, 60.6 ps at FF) and flat timing with the
 four lanes' netlists and parasitics (setup +5.1 ps at SS, hold +7.0 ps at FF, both modes) pass; the
-clock trunk (1,261.8 um off M6 and M7) and the timing model against the flat block (1,084 of 3,398
-port slacks over 10 ps at SS, all of them outputs, scan inputs or resets) miss, and are listed, so the block is **not signed
+clock trunk (1,261.8 um off M6 and M7) and the timing model against the flat block (104 of 3,400
+port slacks over 10 ps at SS, all but four of them `scan_in` hold; top-model-1) miss, and are listed, so the block is **not signed
 off**. The flat timing's earlier hold miss of 1.2 ps came from the flat reading, which dropped the
 coupling capacitance on the lanes' port nodes; the reading now keeps it and checks every port net
 against both levels' extractions (top-flat-1, runs/top-flat-1.rst).
@@ -68,7 +68,7 @@ typical-only model are estimates.
 | SLVT share | at most 35% | lane 0.42%, top 0.51% of 108,466 cells (routed) | lane-signoff-5, top-signoff-6 |
 | Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 281 um on M2 to M4 beside pin access, 5,161 um on M5 and M6, three attempts missed; top: 1,261.8 um on M2 to M5 (M2 175.4, M3 715.5, M4 167.4, M5 203.6 um) against 10,437 um on M6 and M7, three attempts missed: **missed** | lane-signoff-5, lane-route-4, top-signoff-6 |
 | Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks and no M6 shape over a lane off its tracks | lane-signoff-5, top-signoff-6 |
-| Top timing model against the flat block | within 10 ps (own bound) | 1,084 of 3,398 port slacks over 10 ps at slow, 448 at fast, up to 298.8 ps optimistic, all at outputs (hold from the single latest-path arc), `scan_in` hold and the reset inputs; every data input within 10 ps: **missed**; clock insertion within 13.8 ps of the flat at slow and equal at fast | top-flat-1 |
+| Top timing model against the flat block | within 10 ps (own bound) | with an early-side model for output hold and the resets' latency-free setup: 104 of 3,400 port slacks over 10 ps at slow, 86 at fast, up to 62.4 ps optimistic, all at `scan_in` hold but `m_axi_wready` (15.7 ps); every output, data input and reset within 10 ps: **missed**; clock insertion within 13.8 ps of the flat at slow and equal at fast | top-model-1 |
 | Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 0.32% VDD and 0.58% VSS (1.92% and 1.91% on top-signoff-3, 4.58% and 4.71% on top-signoff-1); estimates, as the SRAMs' power is Liberty's and the stated 1.5 mW | lane-signoff-4, top-signoff-6 |
 | RTL against netlist | proved | lane: passes on the final netlist; top: passes on the final netlist (`equiv`) | lane-signoff-4, top-signoff-6 |
 | Coverage | 90% of lines and branches | top 99.93% and 99.94%, lane 100% and 100% with its unit bench | mutants-3, lane-signoff-4 |
@@ -91,7 +91,7 @@ sign-off. `make model` also needs Debian's `rumur`, and the mutant proofs need S
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through placement, the floorplan check and its bad-input case, `signoff run --early` at both levels, the four-state and scan shift checks with their bad inputs, and the merge of an ECO round's wire estimates into an extraction with its bad input |
 | `make final-lane`, `make final-top` | a level from synthesis to its routed database and GDS in `build/LEVEL/` |
 | `make views-lane` | the lane's hand-off views, as `make views` writes them for each level; the top's floorplan reads its abstract LEF and Liberty files |
-| `make views` | each level's hand-off in `build/LEVEL/views/`: GDS, abstract LEF, Liberty at slow, fast and typical, netlist, SPEF and the SDC of each mode, with the abstract checked against the layout and the top's Liberty against the flat block at slow and fast (`build/LEVEL/reports/abstract.txt`, `build/pdcp_engine/reports/timing_model_CORNER.txt`); `make views-fails` runs both checks on their bad inputs |
+| `make views` | each level's hand-off in `build/LEVEL/views/`: GDS, abstract LEF, Liberty at slow, fast and typical (the top's with an early-side model at each), netlist, SPEF and the SDC of each mode, with the abstract checked against the layout and the top's Liberty against the flat block at slow and fast (`build/LEVEL/reports/abstract.txt`, `build/pdcp_engine/reports/timing_model_CORNER.txt`); `make views-fails` runs both checks on their bad inputs |
 | `make reports` | each level's clock trunk wire by layer and reserved-track occupancy from its final database, in `build/LEVEL/reports/`, and the two hand-off figures in `handoff_figures.txt`, which must both be zero; `make reports-fails` runs the bad inputs |
 | `make signoff` | every level to GDS, `signoff run` at both levels, and every own check with its bad input |
 | `make measure`, `make check-scan-top`, `make check-xprop-top` | the own checks: utilization, channels, SLVT share, trunk wire by layer, reserved tracks, skew and flat timing across the hierarchy, scan shift, four-state reset |
