@@ -416,9 +416,10 @@ into ``build/pdcp_engine/views/``. The lane's own views, which the top is built 
 without the clock ports' driving cell, which the timing model would otherwise add to every arc.
 Each data input's setup and hold values in the top's models include the block's 5% derates, which
 the timing model writer leaves out, so the chip's own derates apply to its side of the path only.
-The reset inputs' setup values are those of the block's latency-free bound (``set_max_delay
--ignore_clock_latency``): the latest path from the pin to a synchronizer's first flop plus that
-flop's setup, with no credit for the block's clock latency. The model is a pair at each corner:
+Each input's check values leave out its driving cell and port net, which the chip's own driver into
+the model's pin stands for. The reset inputs' setup values are those of the block's latency-free
+bound (``set_max_delay -ignore_clock_latency``): the latest path from the pin's net plus the setup
+at its end, with no credit for the block's clock latency. The model is a pair at each corner:
 ``pdcp_engine_CORNER.lib`` for the late side and ``pdcp_engine_CORNER_early.lib`` for the early
 side, which differs only in its register-to-output arcs, each moved from the latest path to the
 earliest. Read both, for example in OpenSTA:
@@ -453,8 +454,9 @@ notes describe; the ``signoff`` command's own checks pass on it (``runs/top-sign
      - 281 um of trunk wire on M2 to M4, against 5,161 um on M5 and M6
      - lane-signoff-5
    * - the top's timing model
-     - 104 of 3,400 port slacks more than 10 ps from the flat block at SS and 86 at FF, up to
-       62.4 ps: ``scan_in`` hold (the writer's values, and the lanes' models without derate in
-       their checks) and ``m_axi_wready`` (15.7 ps); every output, data input and reset within
-       10 ps; the core clock's earliest insertion 13.8 ps under the flat at SS
+     - 73 of 3,400 port slacks more than 10 ps from the flat block at SS and 82 at FF, all
+       ``scan_in`` hold: the lanes' chain inputs up to 37.1 ps optimistic (the lanes' models carry
+       no derate in their checks), nine of the top's chain inputs up to 22.8 ps pessimistic; every
+       output, data input and reset within 10 ps; the core clock's earliest insertion 13.8 ps
+       under the flat at SS
      - top-model-1

@@ -650,13 +650,13 @@ the SRAMs' typical-only model are estimates.
      - :doc:`top-flat-1`
    * - top-model-1
      - pdcp_engine
-     - top-signoff-6's timing model written again: an early-side model for output hold, the resets' latency-free setup, port nets found through the database
+     - top-signoff-6's timing model written again: an early-side model for output hold, the resets' latency-free setup, each input's drive out of its checks
      -
      -
      -
      -
      -
-     - timing model: 104 (SS) and 86 (FF) of 3,400 port slacks over 10 ps, all ``scan_in`` hold but ``m_axi_wready``
+     - timing model: 73 (SS) and 82 (FF) of 3,400 port slacks over 10 ps, all ``scan_in`` hold
      - :doc:`top-model-1`
    * - release-build-1
      - pdcp_lane

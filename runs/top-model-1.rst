@@ -1,5 +1,5 @@
-top-model-1: an early-side timing model, and the resets' latency-free setup
-=============================================================================
+top-model-1: an early-side timing model, the resets' latency-free setup, the inputs' drives
+===========================================================================================
 
 The top's timing model of top-flat-1 still read 1,084 of 3,398 port slacks more than 10 ps from the
 flat block at SS and 448 at FF. Almost all of them were output hold, where each register-to-output
@@ -37,58 +37,71 @@ What changed
   form took only the paths to each clock's flops, which left the resets 21 ps optimistic.
 - **Scan inputs.** The clock of each input's worst path now falls back to the earliest path where
   setup is cut, as for ``scan_in`` in the functional mode.
+- **Each input's drive leaves its check values.** After the steps above, ``scan_in`` hold still
+  read up to 62.4 ps optimistic at SS, and ``m_axi_wready`` 15.7 ps (hold) and 17.4 ps (setup, the
+  other way). The paths of ``scan_in[34]`` in the view session show why. Its port drives 21.5 fF
+  with no port buffer, and the SDC's driving cell and the port's net take 40.8 ps to the first load.
+  ``write_timing_model`` counts that delay in the input's check values. The level above then counts
+  its own driver into the model's pin again, and the check does the same. The views now take each
+  input's delay to the pins on its net, rise and fall, without derate: to the latest load for
+  setup and the earliest for hold. It comes off the setup values and onto the hold values. The
+  derate share of that delay is also left out of the derates added, since the level above derates
+  its own driver. The resets' setup values now count from the first pin after the port too. A
+  first form found the delay from one path search for each input, edge and side, which took 25 min
+  at one corner; it now reads the arrivals at the port and its loads, and the slow corner's session
+  takes 4 min again.
 
 Results
 -------
 
-``make views-top`` on top-signoff-6 (the views, then the comparison at slow and fast):
+``make views-top`` on top-signoff-6 (the views, then the comparison at slow and fast), before and
+after the inputs' drives came out of their check values:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Port slacks over 10 ps, top-flat-1
-     - This run
+     - Early side and resets
+     - And the drives
      - Largest optimistic
      - Largest pessimistic
-     - Checks timed on one side
    * - SS
      - 1,084 of 3,398
      - 104 of 3,400
-     - 62.4 ps (``scan_in[16]`` hold)
-     - 17.4 ps (``m_axi_wready`` setup)
-     - 2, now 0
+     - 73 of 3,400
+     - 37.1 ps (``scan_in[24]`` hold)
+     - 19.0 ps (``scan_in[45]`` hold)
    * - FF
      - 448 of 3,398
      - 86 of 3,400
-     - 31.1 ps (``scan_in`` hold)
-     - 7.8 ps
-     - 2, now 0
+     - 82 of 3,400
+     - 18.3 ps (``scan_in[0]`` hold)
+     - 22.8 ps (``scan_in[45]`` hold)
 
-The two further slacks are the resets' fall setup, which the model now times. What is left:
+The two further slacks are the resets' fall setup, which the model now times, so no check is timed
+on one side only (two before). Every output, data input and reset is within 10 ps at both corners:
+``m_axi_wready`` within 2.7 ps, the resets within 0.1 ps at SS, and ``m_axi_bready``, the largest
+output, 9.1 ps at FF. What is left is ``scan_in`` hold alone:
 
-- ``scan_in`` hold: 50 ports at SS, up to 62.4 ps, and 43 at FF, up to 31.1 ps. Without derate
-  on either side, these hold values as the writer gave them were already up to 48.8 ps optimistic
-  (top-flat-1). After the derate share is added they stay optimistic, where every data input's
-  lands within 10 ps. The bits that feed the lanes' chains (``scan_in[0]`` to ``[31]``) are the
-  worst, 33 to 62 ps. The lanes' own models carry no derate in their checks (``views.tcl``), so
-  the lane's share is missing from both the top's view session and its model. The top's own
-  chains reach 37 ps. The cause of the writer's error at these ports was not found.
-- ``m_axi_wready``: hold 15.7 ps optimistic and setup 17.4 ps pessimistic at SS. The two are one
-  offset in the data's arrival, which fits the model's lumped 8.4 fF pin load against the flat's
-  RC net. This was not measured further.
-- The core clock's earliest insertion, 13.8 ps under the flat at SS (unchanged).
-
-Every output is within 10 ps at both corners (``m_axi_bready`` 9.1 ps at FF is the largest), and
-so are the resets (within 2 ps).
+- The bits that feed the lanes' chains (``scan_in[0]`` to ``[31]``) read 24 to 37 ps optimistic at
+  SS and 12 to 18 ps at FF. The lanes' own models carry no derate in their checks (``views.tcl``),
+  so the lanes' share is missing from both the top's view session and its model. Adding the derates
+  to the lanes' models changes the views that the top is built on, so it waits for a rebuild of the
+  top.
+- Nine of the top's own chains (``scan_in[34]``, ``[35]``, ``[37]``, ``[39]``, ``[45]``, ``[49]``,
+  ``[51]``, ``[52]``, ``[59]``) read 10 to 23 ps pessimistic. Their ports drive long nets, and the
+  delay taken out includes the net's wire delay to the load, which belongs in the check. The
+  arrivals give the driving cell and the wire together, and they were not split.
+- The core clock's earliest insertion is 13.8 ps under the flat at SS (unchanged).
 
 Bad inputs
 ----------
 
 ``make views-fails`` adds a case: the check given the late model as its early side too. It fails
-as it must, with 1,054 port slacks over 10 ps at SS and ``cpl_valid`` hold 192.9 ps optimistic.
+as it must, with 1,023 port slacks over 10 ps at SS and ``cpl_valid`` hold 192.9 ps optimistic.
 The earlier cases also still fail as they must: the two abstracts, and the model written with the
-clock drivers (8 insertion delays over 10 ps, 1,670 port slacks).
+clock drivers (8 insertion delays over 10 ps, 1,641 port slacks).
 
 What this run did not do
 ------------------------

@@ -132,9 +132,21 @@ proc latency_free_bounds {path} {
   return $bounds
 }
 
+# The arrival at the first pin after port NAME on path END, that is after the input's driving cell
+# and the port's net. The level above times its own driver into the model's pin, so the model's
+# check values leave both out.
+proc first_load_arrival {end name} {
+  foreach point [get_property $end points] {
+    if {[get_full_name [get_property $point pin]] ne $name} {
+      return [get_property $point arrival]
+    }
+  }
+  require 0 "no pin after $name on its path"
+}
+
 # For each such input, rise and fall: the setup value that gives the model the slack of the
-# latency-free check, the bound less the port's arrival and the worst slack from it, that is the
-# latest data path from the port plus the setup at its end. The worst path may end where a constant
+# latency-free check, the bound less the arrival after the port's net and the worst slack from
+# it, that is the latest data path from there plus the setup at its end. The worst path may end where a constant
 # stops it rather than at a flop, so the one value serves every clock's arc of the pin.
 proc latency_free_setups {bounds} {
   set setups [dict create]
@@ -149,14 +161,7 @@ proc latency_free_setups {bounds} {
           set end $other
         }
       }
-      set start ""
-      foreach point [get_property $end points] {
-        if {[get_full_name [get_property $point pin]] ne $name} {
-          break
-        }
-        set start [get_property $point arrival]
-      }
-      require {$start ne ""} "no arrival at $name on its worst path"
+      set start [first_load_arrival $end $name]
       dict set setups $name $edge [expr {$bound - $start - [get_property $end slack]}]
     }
   }
@@ -184,7 +189,45 @@ proc input_slacks {} {
   }
   return $slacks
 }
+# The delay from each input to the pins on its net, rise and fall: the SDC's driving cell and the
+# port's net, to the latest load for setup and the earliest for hold. write_timing_model counts it
+# in the input's check values, and the level above counts its own driver into the model's pin
+# again, which read up to 48.8 ps optimistic at scan_in hold, whose ports drive 21.5 fF
+# (top-model-1).
+proc input_drives {} {
+  set drives [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set pin [sta::get_port_pin $port]
+    set term [[block] findBTerm $name]
+    if {$pin eq "NULL" || $pin eq "" || $term eq "NULL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet [[$term getNet] getName]] -filter "direction == input"]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set start [get_property $pin arrival_${side}_$edge]
+        if {![string is double -strict $start] || abs($start) > 1e9} {
+          continue
+        }
+        set arrivals {}
+        foreach load $loads {
+          set arrival [get_property $load arrival_${side}_$edge]
+          if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+            lappend arrivals $arrival
+          }
+        }
+        if {[llength $arrivals] > 0} {
+          set arrival [expr {$side eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+          dict set drives $name $side $edge [expr {$arrival - $start}]
+        }
+      }
+    }
+  }
+  return $drives
+}
 set derated_slacks [input_slacks]
+set derated_drives [input_drives]
 set derated_references [reference_arrivals]
 set input_clock_names [input_clocks]
 write_sdc -no_timestamp $work/session_$::env(VIEW_CORNER).sdc
@@ -233,6 +276,7 @@ require {[dict size $block_views] > 0} "no block view at the $::env(VIEW_CORNER)
 
 unset_timing_derate
 set underated_slacks [input_slacks]
+set underated_drives [input_drives]
 set underated_references [reference_arrivals]
 set underated_outputs [output_arrivals]
 set insertion [dict create]
@@ -323,7 +367,13 @@ dict for {name derated} $derated_slacks {
         require {[dict exists $derated_references $clock_name]} "no reference pin of $clock_name"
         set launch [expr {[dict get $derated_references $clock_name $side] - [dict get $underated_references $clock_name $side]}]
         set delta [expr {$delta - ($side eq "max" ? $launch : -$launch)}]
-        if {$delta <= 0} {
+        # The drive's own derate is the level above's, on its driver into the model's pin. The
+        # drive itself leaves the check: it comes off the setup value and onto the hold value.
+        require {[dict exists $underated_drives $name $side $edge] && [dict exists $derated_drives $name $side $edge]} "no $side $edge drive at $name"
+        set drive [dict get $underated_drives $name $side $edge]
+        set drive_derate [expr {abs([dict get $derated_drives $name $side $edge] - $drive)}]
+        set delta [expr {$delta - $drive_derate + ($side eq "max" ? -$drive : $drive)}]
+        if {$delta == 0} {
           continue
         }
         set head [string first "${edge}_constraint(scalar) \{" $body $at]
@@ -337,7 +387,7 @@ dict for {name derated} $derated_slacks {
         set value [string range $body [expr {$open + 8}] [expr {$close - 1}]]
         require {[string is double -strict $value]} "unparsed $edge $check value $value at $name in the model"
         set body [string replace $body [expr {$open + 8}] [expr {$close - 1}] [format %.5f [expr {$value + $delta}]]]
-        set largest [expr {max($largest, $delta)}]
+        set largest [expr {max($largest, abs($delta))}]
         set changed 1
       }
       incr at
@@ -348,7 +398,7 @@ dict for {name derated} $derated_slacks {
     incr shifted
   }
 }
-puts [format "timing model: derates added to the checks of %d inputs, at most %.1f ps; %d inputs with no clocked path (%s)" $shifted $largest [dict size $unclocked] [dict keys $unclocked]]
+puts [format "timing model: derates added to the checks of %d inputs and their drives taken out, at most %.1f ps; %d inputs with no clocked path (%s)" $shifted $largest [dict size $unclocked] [dict keys $unclocked]]
 
 # The body of pin NAME in TEXT: its start and the start of the next pin.
 proc pin_span {text name} {

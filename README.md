@@ -32,8 +32,8 @@ with all 29 checks, as it does at the lane (lane-signoff-6).
 Its own checks: scan shift 64 of 64 chains, four-state reset, reserved tracks, SLVT share, channels,
 clock-pin slew, skew across the hierarchy (93.9 ps at SS, 60.6 ps at FF) and flat timing with the
 four lanes' netlists and parasitics (setup +5.1 ps at SS, hold +7.0 ps at FF, both modes) pass; the
-clock trunk (1,261.8 um off M6 and M7) and the timing model against the flat block (104 of 3,400
-port slacks over 10 ps at SS, all but four of them `scan_in` hold; top-model-1) miss, and are listed, so the block is **not signed
+clock trunk (1,261.8 um off M6 and M7) and the timing model against the flat block (73 of 3,400
+port slacks over 10 ps at SS, all of them `scan_in` hold; top-model-1) miss, and are listed, so the block is **not signed
 off**. The flat timing's earlier hold miss of 1.2 ps came from the flat reading, which dropped the
 coupling capacitance on the lanes' port nodes; the reading now keeps it and checks every port net
 against both levels' extractions (top-flat-1, runs/top-flat-1.rst).
@@ -68,7 +68,7 @@ typical-only model are estimates.
 | SLVT share | at most 35% | lane 0.42%, top 0.51% of 108,466 cells (routed) | lane-signoff-5, top-signoff-6 |
 | Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 281 um on M2 to M4 beside pin access, 5,161 um on M5 and M6, three attempts missed; top: 1,261.8 um on M2 to M5 (M2 175.4, M3 715.5, M4 167.4, M5 203.6 um) against 10,437 um on M6 and M7, three attempts missed: **missed** | lane-signoff-5, lane-route-4, top-signoff-6 |
 | Reserved tracks | no wire on them | lane: none on the 540 reserved M6 tracks; top: none on the 1,890 reserved M7 tracks and no M6 shape over a lane off its tracks | lane-signoff-5, top-signoff-6 |
-| Top timing model against the flat block | within 10 ps (own bound) | with an early-side model for output hold and the resets' latency-free setup: 104 of 3,400 port slacks over 10 ps at slow, 86 at fast, up to 62.4 ps optimistic, all at `scan_in` hold but `m_axi_wready` (15.7 ps); every output, data input and reset within 10 ps: **missed**; clock insertion within 13.8 ps of the flat at slow and equal at fast | top-model-1 |
+| Top timing model against the flat block | within 10 ps (own bound) | with an early-side model for output hold, the resets' latency-free setup and the inputs' drives out of their checks: 73 of 3,400 port slacks over 10 ps at slow, 82 at fast, all at `scan_in` hold, up to 37.1 ps optimistic (the lanes' chains) and 22.8 ps pessimistic; every output, data input and reset within 10 ps: **missed**; clock insertion within 13.8 ps of the flat at slow and equal at fast | top-model-1 |
 | Static IR drop | 1% a level, 1.5 mW a SRAM | lane 0.72% VDD; top 0.32% VDD and 0.58% VSS (1.92% and 1.91% on top-signoff-3, 4.58% and 4.71% on top-signoff-1); estimates, as the SRAMs' power is Liberty's and the stated 1.5 mW | lane-signoff-4, top-signoff-6 |
 | RTL against netlist | proved | lane: passes on the final netlist; top: passes on the final netlist (`equiv`) | lane-signoff-4, top-signoff-6 |
 | Coverage | 90% of lines and branches | top 99.93% and 99.94%, lane 100% and 100% with its unit bench | mutants-3, lane-signoff-4 |
