@@ -43,7 +43,8 @@ route_SCRIPTS := flow/scripts/route.tcl flow/scripts/trunk_guides.tcl
 block_clocks_SCRIPTS := flow/scripts/block_clocks.tcl flow/scripts/block_clock_routes.tcl
 eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_wires.tcl flow/scripts/spef_merge.py flow/scripts/block_clock_routes.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
 finish_SCRIPTS := flow/scripts/finish.tcl flow/scripts/supply_vias.tcl
-$(foreach step,floorplan pdn place cts groute route block_clocks eco finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
+eco_final_SCRIPTS := flow/scripts/eco_final.tcl $(eco_SCRIPTS)
+$(foreach step,floorplan pdn place cts groute route block_clocks eco eco_final finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-synth,flow/$(level)/config.mk flow/synth/synth.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-config,flow/$(level)/*.tcl flow/$(level)/*.txt flow/constraints/$(level)_*.sdc)))
 
@@ -99,7 +100,18 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_eco2,$(BUILD)/$(level)/
 # At the top a third round times the nets that it changes on wire estimates read over the
 # extraction (flow/scripts/eco_wires.tcl), for what the second round's own new nets moved when routed.
 $(eval $(call stage,$(TOP),5_eco3,$(BUILD)/$(TOP)/5_eco2.odb $(BUILD)/$(TOP)/5_eco2.spef,eco,ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3))
-$(eval $(call stage,$(LANE),6_final,$(BUILD)/$(LANE)/5_eco2.odb,finish))
+# The lane's third round routes again only what it touches (flow/scripts/eco_final.tcl); if the
+# router stops on a pin without access (DRT-1231), it runs again with every signal net routed.
+$(BUILD)/$(LANE)/5_eco3.odb: $(BUILD)/$(LANE)/5_eco2.odb $(BUILD)/$(LANE)/5_eco2.spef $(BUILD)/stamps/stage-eco_final.md5 $(BUILD)/stamps/$(LANE)-config.md5
+	mkdir -p $(BUILD)/$(LANE)/logs $(BUILD)/$(LANE)/reports
+	$(call level_env,$(LANE)) ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3 $(OPENROAD) -threads $(THREADS) -exit -no_init \
+	  flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/$(LANE)/logs/5_eco3.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && grep -q "DRT-1231" $(BUILD)/$(LANE)/logs/5_eco3.log; then \
+	  echo "eco_final: the router stopped on DRT-1231; the round runs again with every signal net routed"; \
+	  $(call level_env,$(LANE)) ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3 ECO_REROUTE_SIGNALS=1 $(OPENROAD) -threads $(THREADS) -exit -no_init \
+	    flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/$(LANE)/logs/5_eco3_all.log; status=$${PIPESTATUS[0]}; \
+	fi; test $$status -eq 0
+$(eval $(call stage,$(LANE),6_final,$(BUILD)/$(LANE)/5_eco3.odb,finish,FINISH_INPUT=5_eco3))
 $(eval $(call stage,$(TOP),6_final,$(BUILD)/$(TOP)/5_eco3.odb,finish,FINISH_INPUT=5_eco3))
 
 # parasitics of a routed database, for the next ECO round
