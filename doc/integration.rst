@@ -136,9 +136,11 @@ synchronizers' first flops is bounded to 943 ps and has no hold check.
      - at most 8.8 ns
 
 A reset of either domain aborts every command, PDU and completion in both domains, invalidates
-every key slot and bearer context, and resets the lanes. No completion arrives for a command sent
-before the reset, and every key slot and bearer context must be written again afterwards. While
-either domain is in reset, ``cmd_ready`` and ``cpl_valid`` are 0. The two pins differ in what
+every key slot and bearer context, and resets the lanes, so every key slot and bearer context must
+be written again afterwards. While either domain is in reset, ``cmd_ready`` and ``cpl_valid`` are
+0. In the two or three fabric cycles after a pin falls, before the ports close, a command word may
+still be taken and a completion, of a command sent before, may still leave. At power-up
+``fabric_rst_n`` must be asserted, alone or with ``core_rst_n``. The two pins differ in what
 happens at the AXI port.
 
 .. list-table::

@@ -31,7 +31,8 @@ Ports
    * - ``fabric_clk``
      - in
      -
-     - fabric clock, 1250 ps, asynchronous to ``core_clk``
+     - fabric clock, 1250 ps, asynchronous to ``core_clk``; the figures
+       and promises of this page hold at these two periods
    * - ``core_rst_n``, ``fabric_rst_n``
      - in
      - none
@@ -100,13 +101,15 @@ The engine takes B at any time (``bready`` drops only while the engine
 is in reset). It may hold ``rready`` low for a while, because each lane
 lands its read data in a buffer of four beats and drains it at 64 bits a
 core cycle, and the reads in flight for a lane are bounded by the space
-reserved in that lane's 1 KiB input buffer, not by the landing buffer.
+reserved in that lane's 1 KiB input buffer, and by 16 bursts counted
+from the lane's oldest burst that still has beats owed.
 
 Reads are issued only for the bytes of a segment, rounded out to whole
-beats. A write beat has ``wstrb`` set exactly on the bytes of the PDU
-that it carries. A write burst is issued on AW only when all of its beats
-are assembled, and its W beats follow in AW order with no gap longer than
-the fabric side's crossing.
+beats. Each segment's beats are read exactly once, so a beat that two
+segments cover is read once for each. A write beat has ``wstrb`` set
+exactly on the bytes of the PDU that it carries. A write burst is issued
+on AW only when all of its beats are assembled, and its W beats follow in
+AW order. The gaps between a burst's beats are free.
 
 The rates hold while the read latency, from AR handshake to the first R
 beat, stays under 200 core cycles (about 188 ns). Beyond it the lanes
@@ -200,6 +203,12 @@ address:
   carries the ciphered value. The engine does not write the MAC-I to
   memory.
 
+A PDU's destination may be the source of its only segment (in place).
+The engine keeps no order between the memory accesses of different PDUs,
+so where one PDU's destination overlaps another's source or destination
+while both are in flight, the order of those accesses is free. Any other
+overlap of a PDU's own source and destination is not allowed.
+
 The algorithm inputs are those of the 3GPP confidentiality and integrity
 algorithms: KEY from the slot, COUNT from the PDU, BEARER and DIRECTION
 from the bearer context, and the message length in bits as 8 times the
@@ -222,7 +231,8 @@ Ordering of requests
   can use a mixed or old schedule of the slot.
 - Completions leave in the order of submission, whatever order the lanes
   finish in, and two lanes finishing in one cycle are both recorded.
-- The completion tag counts 0 to 127 and wraps. The engine holds the
+- The completion tag counts 0 to 127 from 0 after every reset, and
+  wraps. The engine holds the
   command stream while 128 PDUs are in flight, so a tag is reused only
   after its previous completion has left the port.
 - Read data for different PDUs may come back interleaved. A PDU's writes
@@ -249,7 +259,8 @@ Completions
    * - 54:32
      - zero
    * - 31:0
-     - MAC-I, byte 0 in 31:24; zero with no integrity or status 3
+     - MAC-I, byte 0 in 31:24; zero with no integrity or status 3, and
+       undefined with status 1
 
 Resets
 ------
@@ -260,7 +271,10 @@ reset while either pin is low and releases it a few cycles after both are
 high. A reset of either domain aborts every command, PDU and completion
 in both domains, invalidates every key slot and bearer context, and
 resets the lanes. While either domain is in reset, ``cmd_ready`` and
-``cpl_valid`` are 0.
+``cpl_valid`` are 0. In the two or three fabric cycles after a pin falls,
+before the ports close, a command word may still be taken and a
+completion, of a command sent before, may still leave. At power-up
+``fabric_rst_n`` must be asserted, alone or with ``core_rst_n``.
 
 The AXI channels and two counters of owed read beats and write
 responses run on ``fabric_rst_n`` alone. After a reset of ``core_rst_n``
@@ -316,7 +330,8 @@ context allocation and both credit loops, so neither side can be refused.
        ``rk_data[127:0]``
      - in
      - round-key fill (rows 0 to 10 of an entry, in order, one a cycle or
-       slower) and invalidate of an entry
+       slower) and invalidate of an entry; ``rk_data`` is the round key as
+       a number, byte 0 in bits 127:120
    * - ``in_valid``, ``in_ctx[3:0]``, ``in_data[63:0]``, ``in_bytes[3:0]``,
        ``in_last``
      - in
@@ -338,7 +353,8 @@ context allocation and both credit loops, so neither side can be refused.
        ``done_status[1:0]``, ``done_maci[31:0]``
      - out
      - PDU finished, after its last ``out_`` word; status 0, or 3 when the
-       input bytes did not match ``wo_length``
+       input bytes did not match ``wo_length``; ``done_maci`` is zero when
+       ``wo_integ`` is 0
    * - ``core_rst_n``
      - in
      - synchronous reset from a top register
@@ -353,4 +369,9 @@ given a new work order only after the previous one's ``done_valid``. The
 top sends an input word only against a credit, and the lane sends an
 output word only against a credit. The lane takes its words of all
 contexts in arrival order, and words of one context keep their order
-through the lane.
+through the lane. ``wo_length`` is at least 1 and at least
+``wo_hdr_len``.
+
+The ``out_`` words of a work order whose input bytes do not match
+``wo_length`` are free, and its context takes a new work order after its
+``done_valid``.

@@ -43,6 +43,8 @@ Every crossing between the two clocks is in the top, in the south band beside th
 see only ``core_clk``. The core clock's arrival at every register and macro of the flattened block
 must stay within 100 ps at every corner.
 
+The figures and promises of *Suwannee-PDCP interface* hold at these two periods.
+
 There are two modes. In ``func`` the clocks run at the periods above with ``scan_en`` and
 ``test_mode`` at 0. In ``shift`` both clocks run at 200 MHz (5 ns), ``scan_en`` and ``test_mode``
 are 1, and only the scan chains are timed.
@@ -137,8 +139,9 @@ needs up to three of its own cycles to see it and leaves reset no earlier than t
 after the pins rise. A reset must therefore last 4 T\ :sub:`slow` + T\ :sub:`fast` to keep both halves
 of every crossing in reset together whatever the phase between the clocks, and the lanes follow the
 core domain two core cycles later (the top register and the lane input register) on both edges.
-We round the minimum up to the sum of both chains and the lane pipeline, which needs no assumption
-about which clock is the slower.
+We round the minimum up to the sum of both chains and the lane pipeline, 3 T\ :sub:`fabric` +
+5 T\ :sub:`core`, which covers 4 T\ :sub:`slow` + T\ :sub:`fast` while T\ :sub:`fabric` is at most
+4 T\ :sub:`core`.
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -304,6 +307,11 @@ lane's buffer has a slot per beat taken in burst order, which already holds the 
 range within the beat. A beat lands in the oldest waiting slot of its context. The slots drain in
 order into the lane at one 64-bit word a cycle, with the segment's bytes moved to the low end
 (``in_bytes`` gives the count), so four lanes take data in parallel.
+
+Each burst takes the next entry of its lane's 16-entry burst table in ring order, so a lane's reads
+in flight are bounded by the space reserved in its input buffer, and by 16 bursts counted from its
+oldest burst that still has beats owed. A burst whose beats come back late therefore holds its
+lane's later bursts, with no effect on the data.
 
 Write packer
 ~~~~~~~~~~~~
@@ -1065,6 +1073,7 @@ Open points
 
 - The read distributor first reserved a landing slot for every beat in flight, which held the
   SNOW 3G rate only to about 14 cycles of read latency. The landing buffers stay at four beats a
-  lane, the reads in flight are bounded by the lanes' input buffers, and R is back-pressured when
+  lane, the reads in flight are bounded by the lanes' input buffers and burst tables (see `Gather
+  engine and read distributor`_), and R is back-pressured when
   a lane's landing buffer is full. The rate at 200 cycles of latency is measured by the sustained
   workload.

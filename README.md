@@ -30,8 +30,9 @@ and the GDS, gives setup +6.2 ps at SS and hold +7.0 ps at FF in the command's o
 slew, capacitance or fanout violation (top-signoff-6, runs/top-signoff-6.rst). `signoff run --record` gives **SIGNOFF PASS** at the top
 with all 29 checks, as it does at the lane (lane-signoff-6).
 Its own checks: scan shift 64 of 64 chains, four-state reset, reserved tracks, SLVT share, channels,
-clock-pin slew, skew across the hierarchy (93.9 ps at SS, 60.6 ps at FF) and flat timing with the
-four lanes' netlists and parasitics (setup +5.1 ps at SS, hold +7.0 ps at FF, both modes) pass; the
+skew across the hierarchy (93.9 ps at SS, 60.6 ps at FF) and flat timing with the
+four lanes' netlists and parasitics (setup +5.1 ps at SS, hold +7.0 ps at FF, both modes) pass. No
+mode sets a clock-path slew limit, so the clock-pin slew is judged by the sign-off command alone. The
 clock trunk (1,261.8 um off M6 and M7) and the timing model against the flat block (73 of 3,400
 port slacks over 10 ps at SS, all of them `scan_in` hold; top-model-1) miss, and are listed, so the block is **not signed
 off**. The flat timing's earlier hold miss of 1.2 ps came from the flat reading, which dropped the
