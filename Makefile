@@ -41,12 +41,13 @@ cts_SCRIPTS := flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/pa
 groute_SCRIPTS := flow/scripts/groute.tcl flow/scripts/clock_sinks.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
 route_SCRIPTS := flow/scripts/route.tcl flow/scripts/trunk_guides.tcl
 block_clocks_SCRIPTS := flow/scripts/block_clocks.tcl flow/scripts/block_clock_routes.tcl
-eco_SCRIPTS := flow/scripts/eco.tcl flow/scripts/eco_wires.tcl flow/scripts/spef_merge.py flow/scripts/block_clock_routes.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
+eco_SCRIPTS := flow/scripts/eco.tcl flow/pdcp_lane/eco_settings.tcl flow/pdcp_engine/eco_settings.tcl flow/scripts/eco_wires.tcl flow/scripts/spef_merge.py flow/scripts/block_clock_routes.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
 finish_SCRIPTS := flow/scripts/finish.tcl flow/scripts/supply_vias.tcl
-eco_final_SCRIPTS := flow/scripts/eco_final.tcl $(eco_SCRIPTS)
+eco_final_SCRIPTS := flow/scripts/eco_final.sh flow/scripts/eco_final.tcl flow/scripts/eco_slack.tcl flow/scripts/extract.tcl $(eco_SCRIPTS)
 $(foreach step,floorplan pdn place cts groute route block_clocks eco eco_final finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-synth,flow/$(level)/config.mk flow/synth/synth.tcl)))
-$(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-config,flow/$(level)/*.tcl flow/$(level)/*.txt flow/constraints/$(level)_*.sdc)))
+# A level's ECO settings are read by the ECO rounds alone, so they are stamped with those rounds.
+$(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-config,$(filter-out %/eco_settings.tcl,$(wildcard flow/$(level)/*.tcl)) flow/$(level)/*.txt flow/constraints/$(level)_*.sdc)))
 
 # synthesis
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -93,24 +94,18 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_route,$(BUILD)/$(level)
 # At the top, the nets into the lanes' clock pins get direct guides and a proxy wire on them
 # (flow/scripts/block_clock_routes.tcl); the first ECO round times on that and routes them.
 $(eval $(call stage,$(TOP),5_block_clocks,$(BUILD)/$(TOP)/5_route.odb,block_clocks))
-# two ECO rounds, each on the extraction of the database before it
+# ECO rounds, each on the extraction of the database before it
 $(eval $(call stage,$(LANE),5_eco,$(BUILD)/$(LANE)/5_route.odb $(BUILD)/$(LANE)/5_route.spef,eco,ECO_INPUT=5_route ECO_OUTPUT=5_eco))
 $(eval $(call stage,$(TOP),5_eco,$(BUILD)/$(TOP)/5_block_clocks.odb $(BUILD)/$(TOP)/5_block_clocks.spef,eco,ECO_INPUT=5_block_clocks ECO_OUTPUT=5_eco))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_eco2,$(BUILD)/$(level)/5_eco.odb $(BUILD)/$(level)/5_eco.spef,eco,ECO_INPUT=5_eco ECO_OUTPUT=5_eco2)))
 # At the top a third round times the nets that it changes on wire estimates read over the
 # extraction (flow/scripts/eco_wires.tcl), for what the second round's own new nets moved when routed.
 $(eval $(call stage,$(TOP),5_eco3,$(BUILD)/$(TOP)/5_eco2.odb $(BUILD)/$(TOP)/5_eco2.spef,eco,ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3))
-# The lane's third round routes again only what it touches (flow/scripts/eco_final.tcl); if the
-# router stops on a pin without access (DRT-1231), it runs again with every signal net routed.
+# The lane's last rounds route again only what they touch, until the routed extraction meets setup
+# and hold, three rounds at most (flow/scripts/eco_final.sh).
 $(BUILD)/$(LANE)/5_eco3.odb: $(BUILD)/$(LANE)/5_eco2.odb $(BUILD)/$(LANE)/5_eco2.spef $(BUILD)/stamps/stage-eco_final.md5 $(BUILD)/stamps/$(LANE)-config.md5
 	mkdir -p $(BUILD)/$(LANE)/logs $(BUILD)/$(LANE)/reports
-	$(call level_env,$(LANE)) ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3 $(OPENROAD) -threads $(THREADS) -exit -no_init \
-	  flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/$(LANE)/logs/5_eco3.log; status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] && grep -q "DRT-1231" $(BUILD)/$(LANE)/logs/5_eco3.log; then \
-	  echo "eco_final: the router stopped on DRT-1231; the round runs again with every signal net routed"; \
-	  $(call level_env,$(LANE)) ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3 ECO_REROUTE_SIGNALS=1 $(OPENROAD) -threads $(THREADS) -exit -no_init \
-	    flow/scripts/eco_final.tcl 2>&1 | tee $(BUILD)/$(LANE)/logs/5_eco3_all.log; status=$${PIPESTATUS[0]}; \
-	fi; test $$status -eq 0
+	$(call level_env,$(LANE)) bash flow/scripts/eco_final.sh
 $(eval $(call stage,$(LANE),6_final,$(BUILD)/$(LANE)/5_eco3.odb,finish,FINISH_INPUT=5_eco3))
 $(eval $(call stage,$(TOP),6_final,$(BUILD)/$(TOP)/5_eco3.odb,finish,FINISH_INPUT=5_eco3))
 

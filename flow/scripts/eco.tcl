@@ -7,6 +7,7 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_rou
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
 read_db $::env(LEVEL_BUILD)/$eco_input.odb
 source $::env(LEVEL_DIR)/settings.tcl
+source $::env(LEVEL_DIR)/eco_settings.tcl
 set ::clock_tree_built 1
 read_mode func
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

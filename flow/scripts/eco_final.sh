@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# The lane's last ECO rounds, from 5_eco2 into 5_eco3. Each round (eco_final.tcl) routes again only
+# what it touches, so its extraction moves little; the rounds go on until the routed extraction
+# meets setup and hold in both modes, three at most. A round whose router stops on a pin without
+# access points (DRT-1231) runs again with every signal net routed.
+set -uo pipefail
+cd "$PROJECT_ROOT"
+build=$LEVEL_BUILD
+input=5_eco2
+rounds=3
+
+for round in $(seq 1 $rounds); do
+  output=5_eco3_$round
+  log=$build/logs/$output.log
+  ECO_INPUT=$input ECO_OUTPUT=$output openroad -threads "$THREADS" -exit -no_init \
+    flow/scripts/eco_final.tcl > "$log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q "DRT-1231" "$log"; then
+    echo "eco_final: round $round stopped on DRT-1231; it runs again with every signal net routed"
+    log=$build/logs/${output}_all.log
+    ECO_INPUT=$input ECO_OUTPUT=$output ECO_REROUTE_SIGNALS=1 openroad -threads "$THREADS" -exit -no_init \
+      flow/scripts/eco_final.tcl > "$log" 2>&1
+    status=$?
+  fi
+  if [ $status -ne 0 ]; then
+    echo "eco_final: round $round failed, see $log"
+    exit 1
+  fi
+
+  EXTRACT_STAGE=$output openroad -threads "$THREADS" -exit -no_init flow/scripts/extract.tcl \
+    > "$build/logs/${output}_extract.log" 2>&1 || { echo "eco_final: extraction of $output failed"; exit 1; }
+  SLACK_STAGE=$output openroad -threads "$THREADS" -exit -no_init flow/scripts/eco_slack.tcl \
+    > "$build/logs/${output}_slack.log" 2>&1 || { echo "eco_final: timing of $output failed"; exit 1; }
+  figures=$(grep "^eco_slack: " "$build/logs/${output}_slack.log")
+  if [ -z "$figures" ]; then
+    echo "eco_final: no timing line for $output"
+    exit 1
+  fi
+  echo "eco_final: round $round, $figures"
+  read -r setup hold shift_hold <<< "$(echo "$figures" | awk '{print $4, $6, $8}')"
+  met=$(awk -v s="$setup" -v h="$hold" -v t="$shift_hold" 'BEGIN {print (s >= 0 && h >= 0 && t >= 0) ? 1 : 0}')
+  input=$output
+  if [ "$met" = 1 ]; then
+    break
+  fi
+  if [ "$round" = "$rounds" ]; then
+    echo "eco_final: timing still missed after $rounds rounds; 5_eco3 takes the last round, and sign-off judges it"
+  fi
+done
+
+cp "$build/$input.odb" "$build/5_eco3.odb"
+cp "$build/$input.spef" "$build/5_eco3.spef"
+echo "eco_final: 5_eco3 is $input"

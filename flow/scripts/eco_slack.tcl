@@ -1,0 +1,20 @@
+# Worst setup and hold of a routed stage (SLACK_STAGE) on its own extraction, in both modes, as one
+# line that the lane's last ECO rounds read (flow/scripts/eco_final.sh)
+source $::env(PROJECT_ROOT)/flow/scripts/util.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/kit.tcl
+set stage $::env(SLACK_STAGE)
+read_db $::env(LEVEL_BUILD)/$stage.odb
+set ::clock_tree_built 1
+read_mode func
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LEVEL_BUILD)/$stage.spef
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 3 -fields {cap slew} -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
+read_mode shift
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+require {[string is double -strict $setup] && [string is double -strict $hold] && [string is double -strict $shift_hold]} \
+  "eco_slack: no slack figures for $stage"
+puts [format "eco_slack: %s setup %.1f hold %.1f shift_hold %.1f" $stage $setup $hold $shift_hold]
