@@ -668,6 +668,18 @@ the SRAMs' typical-only model are estimates.
      - stopped
      - every ECO round now routes every signal net again
      - :doc:`release-build-1`
+   * - release-build-2
+     - pdcp_lane
+     - ``make signoff`` resumed: the lane through three ECO rounds and its final stage, the top to
+       global route; stopped by hand
+     - -31.7 (lane, after the third round)
+     -
+     - +2.8 (lane, after the second round)
+     -
+     - stopped
+     - every lane round now times its changed nets on estimates and repairs to +30 ps, and the
+       last rounds repeat until the routed lane meets timing
+     - :doc:`release-build-2`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair
