@@ -111,7 +111,8 @@
       "+test=framing",
       "+test=keys",
       "+test=stalls",
-      "+test=scatter"
+      "+test=scatter",
+      "+test=tags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1679,6 +1679,118 @@ module pdcp_engine_tb;
     wait_quiet(100000.0, "descriptor pool wrapped onto an entry still in use");
   endtask
 
+  // Bursts of the PDUs that reuse a tag, seen before the first completion has left the port.
+  // Each burst is matched to its PDU by address, since an ID names only a lane and a context.
+  bit watch_tags = 1'b0;
+  bit completion_left = 1'b0;
+  int first_reuse_id = 0;
+  int first_stream_id = 0;
+  bit early_read[int];
+  bit early_write[int];
+
+  function automatic int destination_owner_of(address_t address, int beats);
+    for (int i = 0; i < 32 * beats; i++) begin
+      if (scoreboard.destination_owner.exists(address + address_t'(i))) begin
+        return scoreboard.destination_owner[address + address_t'(i)];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string reuse_label(int pdu);
+    int tag = scoreboard.expectation_of.exists(pdu) ? scoreboard.expectation_of[pdu].tag : -1;
+    return $sformatf("PDU %0d (number %0d in the stream, tag %0d)", pdu, pdu - first_stream_id + 1,
+                     tag);
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    int owner;
+    bit found;
+    if (watch_tags && !completion_left) begin
+      if (m_axi_arvalid) begin
+        owner = scoreboard.owner_of_line(address_t'(m_axi_araddr), found);
+        if (found && owner >= first_reuse_id && !early_read.exists(owner)) begin
+          if (early_read.size() == 0) begin
+            fail($sformatf("AR of %s at %010x raised while no completion had left the port",
+                           reuse_label(owner), m_axi_araddr));
+          end
+          early_read[owner] = 1'b1;
+        end
+      end
+      if (m_axi_awvalid) begin
+        owner = destination_owner_of(address_t'(m_axi_awaddr), int'(m_axi_awlen) + 1);
+        if (owner >= first_reuse_id && !early_write.exists(owner)) begin
+          if (early_write.size() == 0) begin
+            fail($sformatf("AW of %s at %010x raised while no completion had left the port",
+                           reuse_label(owner), m_axi_awaddr));
+          end
+          early_write[owner] = 1'b1;
+        end
+      end
+      if (cpl_valid && cpl_ready) begin
+        completion_left = 1'b1;
+      end
+    end
+  end
+
+  // Tag reuse: 150 ten-word PDUs against completions held at the port. The 129th takes tag 0
+  // again, so it may be taken but not read or written until the first completion has left, and
+  // the command buffers behind it hold at most one more packet of ten words.
+  task automatic test_tag_reuse();
+    pdcp_packet pdus[$];
+    int taken;
+    int stable;
+    int words;
+    realtime start;
+    start_engine();
+    memory_profile(10, 40, 100, 0);
+    driver.gap_percent = 0;
+    monitor.hold_until_ns = 1.0e9;
+    send(bearer_write(0, 5'd3, 1'b0, 2'd0, 2'd0, 0, 0, 0));
+
+    // eight one-byte segments each, every source in its own beat
+    for (int i = 0; i < 150; i++) begin
+      pdus.push_back(random_pdu(0, 8, 8, 0));
+      send(pdus[$]);
+    end
+    first_stream_id = pdus[0].id;
+    first_reuse_id = pdus[128].id;
+    completion_left = 1'b0;
+    watch_tags = 1'b1;
+
+    // held until the stream and the memory have been still for a microsecond
+    start = now_ns();
+    stable = 0;
+    words = driver.words_sent;
+    while (stable < 800) begin
+      wait_fabric(1);
+      stable = driver.words_sent == words && memory.idle() ? stable + 1 : 0;
+      words = driver.words_sent;
+      if (now_ns() - start > 20000.0) begin
+        fail("the command stream did not come to rest with every completion held");
+        break;
+      end
+    end
+    taken = scoreboard.pending.size();
+    note($sformatf("%0d of 150 PDUs taken with every completion held; %0d past the 128th read and %0d written",
+                   taken, early_read.size(), early_write.size()));
+    if (taken < 128 || taken > 130) begin
+      fail($sformatf("%0d PDUs taken while no completion could leave, expected 128 to 130", taken));
+    end
+    if (cmd_ready) begin
+      fail("cmd_ready high with every tag in flight and the command buffers full");
+    end
+    if (completion_left) begin
+      fail("a completion left the port while cpl_ready was held low");
+    end
+
+    // completions released
+    monitor.hold_until_ns = 0;
+    wait_quiet(40000.0, "completions held over the tag wrap");
+    watch_tags = 1'b0;
+    note($sformatf("%0d completions in order after the release", scoreboard.pdu_completions));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "vectors": test_vectors();
@@ -1691,6 +1803,7 @@ module pdcp_engine_tb;
       "keys": test_keys();
       "stalls": test_stalls();
       "scatter": test_scatter();
+      "tags": test_tag_reuse();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
