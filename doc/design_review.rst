@@ -129,8 +129,9 @@ eases a target. Runs that have not been made yet are marked as planned.
    * - tags
      - Completions held back while more than 128 PDUs are sent would reuse a tag.
      - minor
-     - The parser stalls while all 128 tags are in flight.
-     - ``+test=stalls`` (tag stall)
+     - The parser stalls while all 128 tags are in flight, and counts a tag free only once its
+       completion has left the port.
+     - ``+test=tags``, ``+test=stalls`` (tag stall)
    * - in_bytes
      - Unaligned segment ends leave a partial word per context in the top.
      - minor

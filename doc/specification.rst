@@ -235,9 +235,10 @@ The parser stalls (takes no further word, so ``cmd_ready`` falls once the buffer
 cases only:
 
 - A PDU or a malformed packet needs a tag while all 128 are in flight. A tag is free again when its
-  completion has left the port. The parser counts it free one core cycle after the completion
-  enters the completion crossing, through a register between the east end of the band and the
-  parser.
+  completion has left the port. The completion egress counts the completions taken at the port in
+  Gray code, and the count crosses back to the core domain through a two-flop synchronizer. The
+  parser takes each step of that count through a register between the east end of the band and the
+  parser, so a tag comes free four to six core cycles after its completion has left.
 - A PDU needs descriptor-pool entries that are still in use.
 - A key word arrives while the expander is still writing the previous schedule.
 - A key load finishes while the use count of its slot is not zero.

@@ -83,8 +83,8 @@ reason = "scan_in matters only in shift mode, which times it; with scan_en at 0 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fabric.u_axi_read.u_data_fifo.read_gray", "u_fabric.u_axi_read.u_data_fifo.write_gray", "u_fabric.u_axi_read.u_request_fifo.read_gray", "u_fabric.u_axi_read.u_request_fifo.write_gray", "u_fabric.u_axi_write.u_data_fifo.read_gray", "u_fabric.u_axi_write.u_data_fifo.write_gray", "u_fabric.u_axi_write.u_request_fifo.read_gray", "u_fabric.u_axi_write.u_request_fifo.write_gray", "u_fabric.u_axi_write.u_response_fifo.read_gray", "u_fabric.u_axi_write.u_response_fifo.write_gray", "u_fabric.u_command_ingress.u_fifo.read_gray", "u_fabric.u_command_ingress.u_fifo.write_gray", "u_fabric.u_completion_egress.u_fifo.read_gray", "u_fabric.u_completion_egress.u_fifo.write_gray"]
-reason = "Gray-coded pointers of the six clock-crossing FIFOs, each bit through a two-flop synchronizer"
+from = ["u_fabric.u_axi_read.u_data_fifo.read_gray", "u_fabric.u_axi_read.u_data_fifo.write_gray", "u_fabric.u_axi_read.u_request_fifo.read_gray", "u_fabric.u_axi_read.u_request_fifo.write_gray", "u_fabric.u_axi_write.u_data_fifo.read_gray", "u_fabric.u_axi_write.u_data_fifo.write_gray", "u_fabric.u_axi_write.u_request_fifo.read_gray", "u_fabric.u_axi_write.u_request_fifo.write_gray", "u_fabric.u_axi_write.u_response_fifo.read_gray", "u_fabric.u_axi_write.u_response_fifo.write_gray", "u_fabric.u_command_ingress.u_fifo.read_gray", "u_fabric.u_command_ingress.u_fifo.write_gray", "u_fabric.u_completion_egress.u_fifo.read_gray", "u_fabric.u_completion_egress.u_fifo.write_gray", "u_fabric.u_completion_egress.departed_gray"]
+reason = "Gray-coded pointers of the six clock-crossing FIFOs and the Gray count of completions that left the port, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

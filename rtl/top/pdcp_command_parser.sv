@@ -44,7 +44,7 @@ module pdcp_command_parser
   output logic            bad_valid,
   output logic [6:0]      bad_tag,
   input  logic            bad_ready,
-  input  logic            cpl_sent
+  input  logic [3:0]      cpl_departed
 );
 
   typedef enum logic [1:0] {
@@ -113,7 +113,7 @@ module pdcp_command_parser
   logic        report_bad;
   logic [6:0]  next_tag;
   logic [7:0]  in_flight;
-  logic        cpl_seen;
+  logic [3:0]  cpl_seen;
 
   logic [KEY_SLOTS-1:0] slot_loaded;
   logic [7:0]           slot_uses [KEY_SLOTS];
@@ -320,19 +320,20 @@ module pdcp_command_parser
   assign key_slot = slot_q;
 
   // tags
-  // A completion leaves at the east end of the band, far from the parser, so the count of tags in
-  // flight takes it from a register. A PDU may then wait for its tag one cycle longer.
+  // A tag is free once its completion has left the port. The count of departures comes back from
+  // the completion egress at the east end of the band, far from the parser, through a register, so
+  // a PDU may wait for its tag one cycle longer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_tag <= 7'd0;
       in_flight <= 8'd0;
-      cpl_seen <= 1'b0;
+      cpl_seen <= 4'd0;
     end else begin
       if (commit || report_bad) begin
         next_tag <= next_tag + 7'd1;
       end
-      in_flight <= in_flight + {7'd0, commit || report_bad} - {7'd0, cpl_seen};
-      cpl_seen <= cpl_sent;
+      in_flight <= in_flight + {7'd0, commit || report_bad} - {4'd0, cpl_seen};
+      cpl_seen <= cpl_departed;
     end
   end
 

@@ -15,6 +15,7 @@ module pdcp_control
   output logic                   cplq_valid,
   input  logic                   cplq_ready,
   output logic [63:0]            cplq_data,
+  input  logic [3:0]             cpl_departed,
 
   // data path
   output logic                   disp_valid,
@@ -155,7 +156,7 @@ module pdcp_control
     .bad_valid           (bad_valid),
     .bad_tag             (bad_tag),
     .bad_ready           (bad_ready),
-    .cpl_sent            (cplq_valid && cplq_ready)
+    .cpl_departed        (cpl_departed)
   );
 
   pdcp_key_expander u_expander (

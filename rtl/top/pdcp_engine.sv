@@ -70,6 +70,7 @@ module pdcp_engine
   logic         cplq_valid;
   logic         cplq_ready;
   logic [63:0]  cplq_data;
+  logic [3:0]   cpl_departed;
   logic         ar_valid;
   logic         ar_ready;
   logic [5:0]   ar_id;
@@ -209,6 +210,7 @@ module pdcp_engine
     .cplq_valid        (cplq_valid),
     .cplq_ready        (cplq_ready),
     .cplq_data         (cplq_data),
+    .cpl_departed      (cpl_departed),
     .ar_valid          (ar_valid),
     .ar_ready          (ar_ready),
     .ar_id             (ar_id),
@@ -246,6 +248,7 @@ module pdcp_engine
     .cplq_valid      (cplq_valid),
     .cplq_ready      (cplq_ready),
     .cplq_data       (cplq_data),
+    .cpl_departed    (cpl_departed),
     .disp_valid      (disp_valid),
     .disp_ready      (disp_ready),
     .disp_lane       (disp_lane),

@@ -67,6 +67,7 @@ module pdcp_fabric_side (
   input  logic         cplq_valid,
   output logic         cplq_ready,
   input  logic [63:0]  cplq_data,
+  output logic [3:0]   cpl_departed,
 
   input  logic         ar_valid,
   output logic         ar_ready,
@@ -184,6 +185,7 @@ module pdcp_fabric_side (
     .cplq_valid   (cplq_valid),
     .cplq_ready   (cplq_ready),
     .cplq_data    (cplq_data),
+    .cpl_departed (cpl_departed),
     .fabric_clk   (fabric_clk),
     .fabric_rst_n (fabric_rst_n_sync),
     .cpl_valid    (cpl_valid),

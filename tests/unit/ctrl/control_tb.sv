@@ -20,6 +20,7 @@ module control_tb;
   logic                   cplq_valid;
   logic                   cplq_ready = 1'b0;
   logic [63:0]            cplq_data;
+  logic [3:0]             cpl_departed = 4'd0;
   logic                   disp_valid;
   logic                   disp_ready = 1'b0;
   logic [1:0]             disp_lane;
@@ -633,6 +634,7 @@ module control_tb;
       end
     end
     cplq_ready <= chance(p_cpl_ready);
+    cpl_departed <= {3'd0, rst_n && cplq_valid && cplq_ready};
   end
 
   // waits

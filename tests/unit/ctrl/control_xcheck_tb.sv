@@ -48,6 +48,7 @@ module control_xcheck_tb;
     .cplq_valid      (cplq_valid),
     .cplq_ready      (1'b1),
     .cplq_data       (cplq_data),
+    .cpl_departed    (4'd0),
     .disp_valid      (disp_valid),
     .disp_ready      (1'b1),
     .disp_lane       (disp_lane),

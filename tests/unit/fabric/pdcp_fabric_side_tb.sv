@@ -92,6 +92,7 @@ module pdcp_fabric_side_tb;
   logic         cplq_valid;
   logic         cplq_ready;
   logic [63:0]  cplq_data = '0;
+  logic [3:0]   cpl_departed;
   logic         ar_valid;
   logic         ar_ready;
   logic [5:0]   ar_id = '0;
