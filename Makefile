@@ -94,19 +94,18 @@ $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_route,$(BUILD)/$(level)
 # At the top, the nets into the lanes' clock pins get direct guides and a proxy wire on them
 # (flow/scripts/block_clock_routes.tcl); the first ECO round times on that and routes them.
 $(eval $(call stage,$(TOP),5_block_clocks,$(BUILD)/$(TOP)/5_route.odb,block_clocks))
-# ECO rounds, each on the extraction of the database before it
-$(eval $(call stage,$(LANE),5_eco,$(BUILD)/$(LANE)/5_route.odb $(BUILD)/$(LANE)/5_route.spef,eco,ECO_INPUT=5_route ECO_OUTPUT=5_eco))
+# the top's ECO rounds, each on the extraction of the database before it
 $(eval $(call stage,$(TOP),5_eco,$(BUILD)/$(TOP)/5_block_clocks.odb $(BUILD)/$(TOP)/5_block_clocks.spef,eco,ECO_INPUT=5_block_clocks ECO_OUTPUT=5_eco))
-$(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_eco2,$(BUILD)/$(level)/5_eco.odb $(BUILD)/$(level)/5_eco.spef,eco,ECO_INPUT=5_eco ECO_OUTPUT=5_eco2)))
+$(eval $(call stage,$(TOP),5_eco2,$(BUILD)/$(TOP)/5_eco.odb $(BUILD)/$(TOP)/5_eco.spef,eco,ECO_INPUT=5_eco ECO_OUTPUT=5_eco2))
 # At the top a third round times the nets that it changes on wire estimates read over the
 # extraction (flow/scripts/eco_wires.tcl), for what the second round's own new nets moved when routed.
 $(eval $(call stage,$(TOP),5_eco3,$(BUILD)/$(TOP)/5_eco2.odb $(BUILD)/$(TOP)/5_eco2.spef,eco,ECO_INPUT=5_eco2 ECO_OUTPUT=5_eco3))
-# The lane's last rounds route again only what they touch, until the routed extraction meets setup
-# and hold, three rounds at most (flow/scripts/eco_final.sh).
-$(BUILD)/$(LANE)/5_eco3.odb: $(BUILD)/$(LANE)/5_eco2.odb $(BUILD)/$(LANE)/5_eco2.spef $(BUILD)/stamps/stage-eco_final.md5 $(BUILD)/stamps/$(LANE)-config.md5
+# The lane's ECO rounds route again only what they touch, until the routed extraction meets setup
+# and hold, four rounds at most (flow/scripts/eco_final.sh).
+$(BUILD)/$(LANE)/5_eco.odb: $(BUILD)/$(LANE)/5_route.odb $(BUILD)/$(LANE)/5_route.spef $(BUILD)/stamps/stage-eco_final.md5 $(BUILD)/stamps/$(LANE)-config.md5
 	mkdir -p $(BUILD)/$(LANE)/logs $(BUILD)/$(LANE)/reports
 	$(call level_env,$(LANE)) bash flow/scripts/eco_final.sh
-$(eval $(call stage,$(LANE),6_final,$(BUILD)/$(LANE)/5_eco3.odb,finish,FINISH_INPUT=5_eco3))
+$(eval $(call stage,$(LANE),6_final,$(BUILD)/$(LANE)/5_eco.odb,finish,FINISH_INPUT=5_eco))
 $(eval $(call stage,$(TOP),6_final,$(BUILD)/$(TOP)/5_eco3.odb,finish,FINISH_INPUT=5_eco3))
 
 # parasitics of a routed database, for the next ECO round

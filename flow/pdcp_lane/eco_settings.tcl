@@ -1,10 +1,10 @@
-# ECO rounds (flow/scripts/eco.tcl, eco_final.sh)
+# ECO rounds (flow/scripts/eco_final.sh, eco.tcl)
 
 # Every ECO round times the nets that it changes on wire estimates read over its input's
 # extraction (flow/scripts/eco_wires.tcl), the kit's signal RC times 1.30 as at the top. Timed on
 # pin capacitance alone, the clean build's first round met its +5 ps target and read -91.1 ps once
 # routed (release-build-2).
 set eco_wire_detour 1.30
-# Setup is repaired to 30 ps on those estimates, for what routing every signal net again moves in
-# the first two rounds (19.5 ps at the top) and for the wires that the estimates miss.
+# Setup is repaired to 30 ps on those estimates, for the wires that the estimates miss and the nets
+# beside the touched cells, which are routed again untimed.
 set eco_wire_setup_margin 30

@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
-# The lane's last ECO rounds, from 5_eco2 into 5_eco3. Each round (eco_final.tcl) routes again only
-# what it touches, so its extraction moves little; the rounds go on until the routed extraction
-# meets setup and hold in both modes, three at most. A round whose router stops on a pin without
-# access points (DRT-1231) runs again with every signal net routed.
+# The lane's ECO rounds, from 5_route into 5_eco. Each round (eco_final.tcl) routes again only what
+# it touches, so its extraction moves little; the rounds go on until the routed extraction meets
+# setup and hold in both modes, four at most. A round whose router stops on a pin without access
+# points (DRT-1231) runs again with every signal net routed.
 set -uo pipefail
 cd "$PROJECT_ROOT"
 build=$LEVEL_BUILD
-input=5_eco2
-rounds=3
+input=5_route
+rounds=4
 
 for round in $(seq 1 $rounds); do
-  output=5_eco3_$round
+  output=5_eco_$round
   log=$build/logs/$output.log
   ECO_INPUT=$input ECO_OUTPUT=$output openroad -threads "$THREADS" -exit -no_init \
     flow/scripts/eco_final.tcl > "$log" 2>&1
@@ -44,10 +44,10 @@ for round in $(seq 1 $rounds); do
     break
   fi
   if [ "$round" = "$rounds" ]; then
-    echo "eco_final: timing still missed after $rounds rounds; 5_eco3 takes the last round, and sign-off judges it"
+    echo "eco_final: timing still missed after $rounds rounds; 5_eco takes the last round, and sign-off judges it"
   fi
 done
 
-cp "$build/$input.odb" "$build/5_eco3.odb"
-cp "$build/$input.spef" "$build/5_eco3.spef"
-echo "eco_final: 5_eco3 is $input"
+cp "$build/$input.odb" "$build/5_eco.odb"
+cp "$build/$input.spef" "$build/5_eco.spef"
+echo "eco_final: 5_eco is $input"

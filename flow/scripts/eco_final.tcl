@@ -1,4 +1,4 @@
-# One of the lane's last ECO rounds (flow/scripts/eco_final.sh). It routes again only the nets that
+# One of the lane's ECO rounds (flow/scripts/eco_final.sh). It routes again only the nets that
 # it touches and those beside the touched cells, so that the routes it keeps keep their extraction
 # and the next round, if one is needed, starts from what this one timed. ECO_REROUTE_SIGNALS=1
 # routes every signal net, for a round whose router stopped on a pin without access (DRT-1231).
