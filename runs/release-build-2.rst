@@ -62,18 +62,19 @@ whether rounds that route only what they touch converge. It read +34.85 ps on it
 repair and was still routing when the session ended. The machine was then replaced, and the build
 folder and the scratch folder went with it, so that round was never judged.
 
-The flow was changed from these figures (``flow/pdcp_lane/eco_settings.tcl``,
+The lane's ECO flow was changed from these figures (``flow/pdcp_lane/eco_settings.tcl``,
 ``flow/scripts/eco_final.sh``):
 
 - Every lane round now times the nets that it changes on wire estimates, as the third did. The
   first round's -91.1 ps against its +5 ps target came from new and resized nets timed on pin
   capacitance alone, the fault that the top's third round was built for (top-signoff-5).
-- Every lane round repairs setup to +30 ps on those estimates, to cover what routing every signal
-  net again moves in the first two rounds.
-- The last rounds repeat until the routed extraction meets setup and hold in both modes, three at
-  most, each routing again only what it touches. The untimed reroute of the nets beside the
-  touched cells, which the third round's miss points to, is then judged on the next round's
-  extraction instead of being left for sign-off.
+- Every lane round repairs setup to +30 ps on those estimates.
+- The rounds that routed every signal net are gone from the lane. Each round routes again only the
+  nets that it touches and those beside the touched cells, from the routed lane on, and the rounds
+  repeat until the routed extraction meets setup and hold in both modes, four at most. The untimed
+  reroute of the nets beside the touched cells, which the third round's miss points to, is then
+  judged on the next round's extraction instead of being left for sign-off. A round whose router
+  stops on DRT-1231 runs again with every signal net routed, as release-build-1's stop required.
 
 Neither level was judged by the ``signoff`` command in this build. The next clean build runs the
 lane through the changed rounds.
