@@ -73,7 +73,7 @@ proc write_eco_wires {before file detour} {
       lappend new [eco_spef_name $name]
     }
   }
-  puts $out "// *NEW_NETS $new"
+  puts $out "// *NEW_NETS [join $new]"
   puts $out "*SPEF \"ieee 1481-1999\""
   puts $out "*DESIGN \"[[block] getName]\""
   puts $out "*DATE \"eco wire estimates\""
