@@ -15,8 +15,10 @@
 # the ratio of extracted to estimated wire capacitance on the routed top's two-pin nets. Nets whose
 # pins are unchanged keep the extraction.
 
+# A name in SPEF escapes every character but letters, digits and underscores, and keeps '/', the
+# divider of a hierarchical name such as u_snow3g.u_s2/net1554, as the extraction writes it.
 proc eco_spef_name {name} {
-  return [regsub -all {([^A-Za-z0-9_])} $name {\\\1}]
+  return [regsub -all {([^A-Za-z0-9_/])} $name {\\\1}]
 }
 
 # The signal wire's resistance (ohm/um) and capacitance (pF/um) from the kit's set_wire_rc, which
