@@ -680,6 +680,16 @@ the SRAMs' typical-only model are estimates.
      - every lane round now times its changed nets on estimates and repairs to +30 ps, and the
        last rounds repeat until the routed lane meets timing
      - :doc:`release-build-2`
+   * - tags-1
+     - pdcp_engine
+     - bench and function sign-off after the tag count moved to the port
+     -
+     -
+     -
+     -
+     -
+     - 130 PDUs taken with completions held (139 before); top 90% / 100% of mutants caught
+     - :doc:`tags-1`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair
