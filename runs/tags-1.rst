@@ -11,7 +11,7 @@ clocks (core 943 ps, fabric 1250 ps), seeds 1 to 8 with the same result.
 Before and after
 ----------------
 
-On the RTL of ``6ec5165``, whose parser counted a tag free when the completion entered the
+On the RTL before ``51d39ea`` (run at ``21a6789``), whose parser counted a tag free when the completion entered the
 completion crossing::
 
     2235.6 ns ERROR [tags] bench: AR of PDU 130 (number 129 in the stream, tag 0) at 0120028960 raised while no completion had left the port
