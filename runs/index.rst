@@ -690,6 +690,16 @@ the SRAMs' typical-only model are estimates.
      -
      - 130 PDUs taken with completions held (139 before); top 90% / 100% of mutants caught
      - :doc:`tags-1`
+   * - release-build-3
+     - pdcp_lane
+     - ``make signoff`` from a clean checkout: the lane routed, its first ECO round routing
+     - -22.3 (routed, before ECO)
+     -
+     - +3.8 (routed, before ECO)
+     -
+     - 0 after the detailed route
+     - 38,129 cells at synthesis; the top synthesized at 96,550
+     - :doc:`release-build-3`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

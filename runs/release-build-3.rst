@@ -1,0 +1,48 @@
+release-build-3: the lane from a clean checkout, with ECO rounds that route only what they touch
+===============================================================================================
+
+``make signoff THREADS=14`` in a clean clone, with ``build/`` a link to an empty cache folder on a
+new machine (15 cores of 2.0 GHz, 47 GB). The lane's stages to the detailed route ran at 12 threads
+from ``21a6789``; the clone was then brought to ``bf232b7``, which changes only the ECO rounds and
+the top's RTL, so the lane's earlier stages were kept. The top's synthesis ran from ``51d39ea``.
+
+What ran
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - lane, synthesis to global route (19:18 to 19:39 UTC)
+     - 38,129 cells at synthesis; placement at 47% (7,691 um2 of cells)
+   * - lane, detailed route (19:39 to 22:03)
+     - no marker after 11 iterations, 2 h 23 min at 12 threads (the same stage took 1 h 06 min on
+       the machine of release-build-1); 532,900 vias
+   * - lane, extraction and timing before ECO (``flow/scripts/eco_slack.tcl``)
+     - setup -22.3 ps at SS (``u_sequencer.state[2]`` into ``u_eia1.eval_q[11]``), hold +3.8 ps,
+       shift hold +3.9 ps
+   * - top, synthesis on the lane's placed port views
+     - 96,550 cells
+   * - lane, first ECO round, first try
+     - stopped before routing::
+
+           spef_merge: 1 estimated nets are neither in .../5_route.spef nor new, first u_snow3g.u_s2/net9272
+
+       The new nets were listed as a Tcl list, which braced a name with escapes. Once that was
+       mended the round read its estimates, but sta found no net ``u_snow3g.u_s2\/net9272``: a
+       net that the repair makes inside a kept module has a hierarchical name, which the
+       extraction writes with ``/`` unescaped. Both are mended in ``flow/scripts/eco_wires.tcl``
+       and the round was started again.
+   * - lane, first ECO round (from 22:15)
+     - on estimates: setup +30.8 ps, hold +10.0 ps; 215 cells added or resized, 193 net pins and
+       3,556 nets beside the touched cells routed again. Detailed routing began with 20,824
+       violations after its first iteration, about as many as the lane's first route.
+
+What is open
+------------
+
+The first round's routing had not finished when this record was written, so the lane of this
+checkout has not been judged, and the top has not been laid out on it. A round that routes 3,749
+nets again costs about as much as routing the lane, since the router's first iteration still
+visits the whole lane.
