@@ -439,8 +439,9 @@ Open items
 ----------
 
 The block is not signed off. Every item below stands in ``signoff/pending`` with its cause. The
-top's figures are those of the final top after three ECO rounds (top-signoff-6), whose views these
-notes describe; the ``signoff`` command's own checks pass on it (``runs/top-signoff-6.rst``).
+top's figures are those of the final top after three ECO rounds (top-signoff-6, built at commit
+``047a4e1``), whose views these notes describe; the ``signoff`` command's own checks pass on it
+(``runs/top-signoff-6.rst``). No layout of the present RTL and flow has been judged yet.
 
 .. list-table::
    :header-rows: 1
