@@ -39,6 +39,13 @@ What ran
        3,556 nets beside the touched cells routed again. Detailed routing began with 20,824
        violations after its first iteration, about as many as the lane's first route.
 
+Function sign-off of the lane
+-----------------------------
+
+``signoff run signoff/pdcp_lane.toml --only lock,design,bench,mutants,coverage -j 1`` on
+``f51a30b`` (the lane's RTL is that of the build): PASS, lines and branches 100%, mutants 96.7%
+(29 of 30) and 85% of control (17 of 20), the survivors those of earlier runs.
+
 What is open
 ------------
 

@@ -61,8 +61,8 @@ measured" where no layout of this checkout has reached the check yet.
 | Top timing model against the flat block | within 10 ps (own bound) | not measured; open in `signoff/pending` | |
 | Static IR drop | 1% a level, 1.5 mW a SRAM | not measured | |
 | RTL against netlist | proved | not measured | |
-| Coverage | 90% of lines and branches | top 99.93% and 99.94%; lane LANE_COVERAGE | tags-1, LANE_FUNCTION_RUN |
-| Mutants caught | 85% of 30, 70% of 20 | top 90% and 100%; lane LANE_MUTANTS | tags-1, LANE_FUNCTION_RUN |
+| Coverage | 90% of lines and branches | top 99.93% and 99.94%; lane 100% and 100% with its unit bench | tags-1, release-build-3 |
+| Mutants caught | 85% of 30, 70% of 20 | top 90% and 100%; lane 96.7% and 85% | tags-1, release-build-3 |
 | Scan shift, four-state reset | every chain, no unknown control output | lane 8 of 8 on its placed netlist, no unknown output after any reset at either level | CI (`check-scan-lane`, `check-xprop-*`) |
 
 ## RTL freeze
