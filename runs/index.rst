@@ -692,10 +692,10 @@ the SRAMs' typical-only model are estimates.
      - :doc:`tags-1`
    * - release-build-3
      - pdcp_lane
-     - ``make signoff`` from a clean checkout: the lane routed, its first ECO round routing
-     - -22.3 (routed, before ECO)
+     - ``make signoff`` from a clean checkout: the lane through its first ECO round
+     - 0.0 after the round (-22.3 before ECO)
      -
-     - +3.8 (routed, before ECO)
+     - +3.2 after the round (+3.8 before ECO)
      -
      - 0 after the detailed route
      - 38,129 cells at synthesis; the top synthesized at 96,550

@@ -46,10 +46,38 @@ Function sign-off of the lane
 ``f51a30b`` (the lane's RTL is that of the build): PASS, lines and branches 100%, mutants 96.7%
 (29 of 30) and 85% of control (17 of 20), the survivors those of earlier runs.
 
+Result of the first ECO round
+-----------------------------
+
+Routed with no marker after 11 iterations (22:15 to about 01:00), extracted and timed by
+``eco_slack.tcl``::
+
+    eco_final: round 1, eco_slack: 5_eco_1 setup 0.0 hold 3.2 shift_hold 10.2
+    eco_final: 5_eco is 5_eco_1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, extracted
+     - Routed, before ECO
+     - After the first round
+   * - setup at SS (ps)
+     - -22.3
+     - 0.0 (``u_mac.eia1_valid`` into ``u_eia1.eval_q[19]``)
+   * - hold, functional (ps)
+     - +3.8
+     - +3.2
+   * - hold, shift (ps)
+     - +3.9
+     - +10.2
+
+One round met setup and hold in both modes, so no second round ran. The +30.8 ps that the round
+read on its estimates came down to 0.0 ps once routed, which leaves no margin. The final stage was
+running when this record was written.
+
 What is open
 ------------
 
-The first round's routing had not finished when this record was written, so the lane of this
-checkout has not been judged, and the top has not been laid out on it. A round that routes 3,749
-nets again costs about as much as routing the lane, since the router's first iteration still
-visits the whole lane.
+The lane's final stage, views and ``signoff run``, and the top on those views. A round that routes
+3,749 nets again took about as long as routing the lane, since the router's first iterations
+still visit the whole lane.

@@ -21,10 +21,10 @@ judged by `signoff run` at each level, and that build has not finished.
 
 - The RTL passes its function sign-off on this checkout (`signoff run --only
   lock,design,bench,mutants,coverage`, tags-1), as CI runs it on every landing.
-- The lane's clean build (release-build-3) is routed with no DRC marker. Before its ECO rounds it
-  reads setup -22.3 ps and hold +3.8 ps on its own extraction. Its ECO rounds, which now route
-  only what they touch and repeat until the routed lane meets timing, had not finished when this
-  was written, so no lane layout of this checkout has been judged.
+- The lane's clean build (release-build-3) is routed with no DRC marker. It read setup -22.3 ps
+  and hold +3.8 ps on its own extraction before ECO, and 0.0 ps and +3.2 ps after one ECO round,
+  which routes only what it touches. Its final stage and `signoff run` had not run when this was
+  written, so no lane layout of this checkout has been judged.
 - The top of this checkout, built on the rebuilt lane's views, has not been laid out. Its
   synthesis gives 96,550 cells.
 
@@ -42,7 +42,7 @@ measured" where no layout of this checkout has reached the check yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 943 ps, every mode and corner | routed, before ECO: setup -22.3 ps, hold +3.8 ps, extracted; ECO rounds not finished | release-build-3 |
+| Core clock, lane | 943 ps, every mode and corner | after one ECO round: setup 0.0 ps, hold +3.2 ps (shift +10.2 ps), extracted, not yet judged by `signoff run` | release-build-3 |
 | Core and fabric clocks, top | 943 ps and 1250 ps | not measured | |
 | Clock skew across the hierarchy | 100 ps | not measured | |
 | Slew, capacitance, fanout | Liberty's limits | not measured | |
