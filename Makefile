@@ -77,18 +77,27 @@ level_env = LEVEL=$(1) LEVEL_BUILD=$(PROJECT_ROOT)/$(BUILD)/$(1) LEVEL_DIR=$(PRO
   LEVEL_BLOCK_GDS="$(PROJECT_ROOT)/$(BUILD)/$(LANE)/6_final.gds" \
   LEVEL_BLOCK_LIBS="slow $(PROJECT_ROOT)/$(BUILD)/$(LANE)/views/$(LANE)_slow.lib fast $(PROJECT_ROOT)/$(BUILD)/$(LANE)/views/$(LANE)_fast.lib")
 
+# $(call stage,LEVEL,OUTPUT,INPUTS,SCRIPT,SETTINGS[,BEFORE][,AFTER]): BEFORE and AFTER are commands
+# run before and after the stage's OpenROAD session
 define stage
 $(BUILD)/$(1)/$(2).odb: $(3) $(BUILD)/stamps/stage-$(4).md5 $(BUILD)/stamps/$(1)-config.md5
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(6)
 	$(call level_env,$(1)) $(5) $(OPENROAD) -threads $(THREADS) -exit -no_init \
 	  flow/scripts/$(4).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
+	$(7)
 endef
 SHELL := /bin/bash
 $(eval $(call stage,$(LANE),2_floorplan,$(BUILD)/$(LANE)/1_synth.v,floorplan))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),3_pdn,$(BUILD)/$(level)/2_floorplan.odb,pdn)))
-$(foreach level,$(LEVELS),$(eval $(call stage,$(level),4_place,$(BUILD)/$(level)/3_pdn.odb,place)))
+# The scan chain list that placement stitches (reports/scan_chains.txt) is kept as written, and the
+# tree stage, which reorders the chains and rewrites the list, starts from that copy each time. A tree
+# stage that runs again then reorders the placement's chains, as in a build from scratch, not its own
+# last order, and one stopped while it wrote the list leaves no broken list behind.
+chain_list = $(BUILD)/$(1)/reports/scan_chains$(2).txt
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),4_place,$(BUILD)/$(level)/3_pdn.odb,place,,,cp $(call chain_list,$(level),) $(call chain_list,$(level),_place))))
 $(eval $(call stage,$(TOP),2_floorplan,$(BUILD)/$(TOP)/1_synth.v $(LANE_VIEWS),floorplan))
-$(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_cts,$(BUILD)/$(level)/4_place.odb,cts)))
+$(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_cts,$(BUILD)/$(level)/4_place.odb,cts,,cp $(call chain_list,$(level),_place) $(call chain_list,$(level),))))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_groute,$(BUILD)/$(level)/5_cts.odb,groute)))
 $(foreach level,$(LEVELS),$(eval $(call stage,$(level),5_route,$(BUILD)/$(level)/5_groute.odb,route)))
 # At the top, the nets into the lanes' clock pins get direct guides and a proxy wire on them

@@ -1,34 +1,57 @@
 #!/usr/bin/env bash
 # The lane's ECO rounds, from 5_route into 5_eco. Each round (eco_final.tcl) routes again only what
 # it touches, so its extraction moves little; the rounds go on until the routed extraction meets
-# setup and hold in both modes, four at most. A round whose router stops on a pin without access
-# points (DRT-1231) runs again with every signal net routed.
+# setup and hold in both modes and has no pin over the slew or capacitance limits, as sign-off
+# judges them, four rounds at most. A round whose router stops on a pin without access points
+# (DRT-1231) runs again with every signal net routed.
+#
+# A round whose inputs are unchanged in content is not run again: each round's key is the md5 of
+# its input database and extraction, of every file under flow/ but this loop and eco_slack.tcl (which
+# only judge a round) and of the OpenROAD version, written beside its output once the output is
+# extracted. A round with a matching key is judged again, not rebuilt.
 set -uo pipefail
 cd "$PROJECT_ROOT"
 build=$LEVEL_BUILD
 input=5_route
 rounds=4
 
+round_key() {
+  [ -f "$build/$1.odb" ] && [ -f "$build/$1.spef" ] || return 1
+  { md5sum "$build/$1.odb" "$build/$1.spef" | awk '{print $1}'
+    find flow -type f ! -path flow/scripts/eco_final.sh ! -path flow/scripts/eco_slack.tcl ! -name '*.pyc' -print0 \
+      | sort -z | xargs -0 md5sum
+    openroad -version
+  } | md5sum | awk '{print $1}'
+}
+
 for round in $(seq 1 $rounds); do
   output=5_eco_$round
   log=$build/logs/$output.log
-  ECO_INPUT=$input ECO_OUTPUT=$output openroad -threads "$THREADS" -exit -no_init \
-    flow/scripts/eco_final.tcl > "$log" 2>&1
-  status=$?
-  if [ $status -ne 0 ] && grep -q "DRT-1231" "$log"; then
-    echo "eco_final: round $round stopped on DRT-1231; it runs again with every signal net routed"
-    log=$build/logs/${output}_all.log
-    ECO_INPUT=$input ECO_OUTPUT=$output ECO_REROUTE_SIGNALS=1 openroad -threads "$THREADS" -exit -no_init \
+  key=$(round_key "$input") || { echo "eco_final: no key for the inputs of $output"; exit 1; }
+  if [ -f "$build/$output.odb" ] && [ -f "$build/$output.spef" ] && [ -f "$build/$output.key" ] \
+     && [ "$(cat "$build/$output.key")" = "$key" ]; then
+    echo "eco_final: round $round has the inputs of $output, which is kept"
+  else
+    rm -f "$build/$output.key"
+    ECO_INPUT=$input ECO_OUTPUT=$output openroad -threads "$THREADS" -exit -no_init \
       flow/scripts/eco_final.tcl > "$log" 2>&1
     status=$?
-  fi
-  if [ $status -ne 0 ]; then
-    echo "eco_final: round $round failed, see $log"
-    exit 1
-  fi
+    if [ $status -ne 0 ] && grep -q "DRT-1231" "$log"; then
+      echo "eco_final: round $round stopped on DRT-1231; it runs again with every signal net routed"
+      log=$build/logs/${output}_all.log
+      ECO_INPUT=$input ECO_OUTPUT=$output ECO_REROUTE_SIGNALS=1 openroad -threads "$THREADS" -exit -no_init \
+        flow/scripts/eco_final.tcl > "$log" 2>&1
+      status=$?
+    fi
+    if [ $status -ne 0 ]; then
+      echo "eco_final: round $round failed, see $log"
+      exit 1
+    fi
 
-  EXTRACT_STAGE=$output openroad -threads "$THREADS" -exit -no_init flow/scripts/extract.tcl \
-    > "$build/logs/${output}_extract.log" 2>&1 || { echo "eco_final: extraction of $output failed"; exit 1; }
+    EXTRACT_STAGE=$output openroad -threads "$THREADS" -exit -no_init flow/scripts/extract.tcl \
+      > "$build/logs/${output}_extract.log" 2>&1 || { echo "eco_final: extraction of $output failed"; exit 1; }
+    echo "$key" > "$build/$output.key"
+  fi
   SLACK_STAGE=$output openroad -threads "$THREADS" -exit -no_init flow/scripts/eco_slack.tcl \
     > "$build/logs/${output}_slack.log" 2>&1 || { echo "eco_final: timing of $output failed"; exit 1; }
   figures=$(grep "^eco_slack: " "$build/logs/${output}_slack.log")
@@ -37,14 +60,19 @@ for round in $(seq 1 $rounds); do
     exit 1
   fi
   echo "eco_final: round $round, $figures"
-  read -r setup hold shift_hold <<< "$(echo "$figures" | awk '{print $4, $6, $8}')"
-  met=$(awk -v s="$setup" -v h="$hold" -v t="$shift_hold" 'BEGIN {print (s >= 0 && h >= 0 && t >= 0) ? 1 : 0}')
+  read -r setup hold shift_hold slew cap <<< "$(echo "$figures" | awk '{print $4, $6, $8, $10, $12}')"
+  if [ -z "$cap" ]; then
+    echo "eco_final: the timing line of $output lacks a figure: $figures"
+    exit 1
+  fi
+  met=$(awk -v s="$setup" -v h="$hold" -v t="$shift_hold" -v w="$slew" -v c="$cap" \
+    'BEGIN {print (s >= 0 && h >= 0 && t >= 0 && w == 0 && c == 0) ? 1 : 0}')
   input=$output
   if [ "$met" = 1 ]; then
     break
   fi
   if [ "$round" = "$rounds" ]; then
-    echo "eco_final: timing still missed after $rounds rounds; 5_eco takes the last round, and sign-off judges it"
+    echo "eco_final: timing or slew still missed after $rounds rounds; 5_eco takes the last round, and sign-off judges it"
   fi
 done
 
