@@ -392,12 +392,21 @@ module pdcp_fabric_side_tb;
   end
 
   // completion sink
+  int cpl_hold = 0;
+
+  // Under back-pressure cpl_ready is also held low for long stretches, so that the egress fills and
+  // departures fall well behind the completions it has taken
   always @(posedge fabric_clk) begin
     if (cpl_valid && cpl_ready && fabric_reset_seen) begin
       receive(expected_cpl, CPL, {32'd0, cpl_data[63:32]}, {208'd0, cpl_data}, fabric_epoch, 1'b0);
       port_count[CPL]++;
     end
-    cpl_ready <= !chance(stall_percent);
+    if (cpl_hold > 0) begin
+      cpl_hold--;
+    end else if (stall_percent > 0 && chance(2)) begin
+      cpl_hold = $urandom_range(60, 10);
+    end
+    cpl_ready <= cpl_hold == 0 && !chance(stall_percent);
   end
 
   // read request source
@@ -852,6 +861,100 @@ module pdcp_fabric_side_tb;
     core_running_before = core_rst_n_sync;
   end
 
+  // completion departures
+  longint cpl_beats = 0;
+  longint cpl_reported = 0;
+  longint cpl_entered = 0;
+  longint cpl_quiet_since = 0;
+  longint cpl_checked_since = -1;
+  longint departures_total = 0;
+  longint egress_held_worst = 0;
+  int     cpl_stall_run = 0;
+  int     cpl_stall_longest = 0;
+  int     quiet_checks = 0;
+  int     quiet_point_checks = 0;
+  bit     departures_ahead = 1'b0;
+  bit     departures_wrong = 1'b0;
+
+  function automatic bit departures_counted();
+    return core_reset_seen && fabric_reset_seen && core_rst_n_sync && fabric_rst_n_sync;
+  endfunction
+
+  function automatic longint departure_settle();
+    return 8 * longint'(core_period) + 8 * longint'(fabric_period);
+  endfunction
+
+  // A reset of either domain aborts every completion, so both counts restart once both domains are out of it
+  always @(posedge fabric_clk) begin
+    if (!departures_counted()) begin
+      cpl_beats = 0;
+      cpl_quiet_since = $time;
+    end else if (cpl_valid && cpl_ready) begin
+      cpl_beats++;
+      cpl_quiet_since = $time;
+    end
+    cpl_stall_run = (cpl_valid && !cpl_ready) ? cpl_stall_run + 1 : 0;
+    if (cpl_stall_run > cpl_stall_longest) begin
+      cpl_stall_longest = cpl_stall_run;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!departures_counted()) begin
+      cpl_reported = 0;
+      cpl_entered = 0;
+      cpl_quiet_since = $time;
+      departures_ahead = 1'b0;
+    end else begin
+      cpl_reported += longint'(cpl_departed);
+      departures_total += longint'(cpl_departed);
+      if (cplq_valid && cplq_ready) begin
+        cpl_entered++;
+      end
+      if (cpl_entered - cpl_beats > egress_held_worst) begin
+        egress_held_worst = cpl_entered - cpl_beats;
+      end
+
+      // never ahead of the port
+      if (cpl_reported > cpl_beats && !departures_ahead) begin
+        fail($sformatf("%0d completion departures reported, only %0d taken at the port", cpl_reported, cpl_beats));
+      end
+      departures_ahead = cpl_reported > cpl_beats;
+
+      // all reported once the port is quiet
+      if ($time - cpl_quiet_since >= departure_settle()) begin
+        if (cpl_checked_since != cpl_quiet_since) begin
+          cpl_checked_since = cpl_quiet_since;
+          departures_wrong = 1'b0;
+          quiet_checks++;
+        end
+        if (cpl_reported != cpl_beats && !departures_wrong) begin
+          fail($sformatf("%0d completion departures reported for %0d taken at the port, %0d ps after the last",
+                         cpl_reported, cpl_beats, $time - cpl_quiet_since));
+          departures_wrong = 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic check_departures(string point);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      #1;
+      cycles++;
+      if (cycles > 20000) begin
+        fail($sformatf("%s: completion port never went quiet", point));
+        return;
+      end
+    end while ($time - cpl_quiet_since < departure_settle());
+    if (cpl_reported != cpl_beats) begin
+      fail($sformatf("%s: %0d completion departures reported for %0d taken at the port", point, cpl_reported, cpl_beats));
+    end
+    quiet_point_checks++;
+  endtask
+
   // sequence helpers
   task automatic fabric_cycles(int cycles);
     repeat (cycles) @(posedge fabric_clk);
@@ -1082,6 +1185,7 @@ module pdcp_fabric_side_tb;
     for (int pass = 0; pass < 12; pass++) begin
       sources_on = 1'b0;
       fabric_cycles(400);
+      check_departures("idle before a core reset");
       #($urandom_range(fabric_period, 0));
       sources_on = 1'b1;
       reset_event(CORE_PIN, 3, minimum_reset, 0, 0, delay);
@@ -1104,6 +1208,7 @@ module pdcp_fabric_side_tb;
     if (dut.u_axi_read.owed_beats != 0 || dut.u_axi_write.owed_responses != 0) begin
       fail("owed counters not zero at the end");
     end
+    check_departures("end");
 
     // summary
     for (int k = 0; k < 4; k++) begin
@@ -1121,11 +1226,16 @@ module pdcp_fabric_side_tb;
              first_cycle_cmd, first_cycle_core[CPL], first_cycle_core[AR], first_cycle_core[AW]);
     $display("DELIVERED cmd %0d, cpl %0d, ar %0d, r %0d, aw %0d, b %0d, w beats %0d",
              delivered[CMD], delivered[CPL], delivered[AR], delivered[R], delivered[AW], delivered[B], port_count[W]);
+    $display("DEPARTED %0d reported, %0d quiet checks and %0d at set points, egress held up to %0d, cpl_ready low up to %0d fabric cycles",
+             departures_total, quiet_checks, quiet_point_checks, egress_held_worst, cpl_stall_longest);
     if (packets_cut == 0 || words_dropped == 0 || zero_strobe_beats == 0 || dropped_r_beats == 0 || dropped_b_responses == 0) begin
       fail("a reset case was not reached");
     end
     if (first_cycle_cmd == 0 || first_cycle_core[CPL] == 0 || first_cycle_core[AR] == 0 || first_cycle_core[AW] == 0) begin
       fail("no access in the first cycle after a reset");
+    end
+    if (quiet_checks == 0 || egress_held_worst < 4 || cpl_stall_longest < 16) begin
+      fail("completion departures were not held back");
     end
     $display("ERRORS %0d", errors);
     if (errors == 0) begin

@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=/var/cache/suwannee/work/fabric
+build="${BUILD_DIR:-/var/cache/suwannee/work/fabric}"
 mkdir -p "$build"
 
 sources=(
@@ -40,7 +40,7 @@ for pair in "${pairs[@]}"; do
       +verilator+seed+"$seed" +verilator+rand+reset+2 +verilator+quiet > "$log" 2>&1
     result=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -n 1)
     echo "== core $core ps, fabric $fabric ps, seed $seed: $result"
-    grep -E '^(ERROR|POWERUP|RATE|RESET|DRAIN|DROP|CUT|FIRST|DELIVERED)' "$log" | head -n 60
+    grep -E '^(ERROR|POWERUP|RATE|RESET|DRAIN|DROP|CUT|FIRST|DELIVERED|DEPARTED)' "$log" | head -n 60
     if [ "$result" != "BENCH PASS" ]; then
       status=1
     fi
