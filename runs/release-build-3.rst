@@ -71,13 +71,61 @@ Routed with no marker after 11 iterations (22:15 to about 01:00), extracted and 
      - +3.9
      - +10.2
 
-One round met setup and hold in both modes, so no second round ran. The +30.8 ps that the round
-read on its estimates came down to 0.0 ps once routed, which leaves no margin. The final stage was
-running when this record was written.
+One round met setup and hold in both modes, so the loop stopped after it. The +30.8 ps that the
+round read on its estimates came down to 0.0 ps once routed, which leaves no margin.
 
-What is open
+Final stage, views and sign-off of the first round
+--------------------------------------------------
+
+The final stage, the GDS and the lane's views ran on ``5_eco_1`` (00:12 to 00:22), and the
+abstract check passed. ``signoff run signoff/pdcp_lane.toml -j 3 --record`` then ran in the clone
+(02:16 to 03:35, 3,954 s)::
+
+    FAIL  electrical   11 of 13 items passed, 1935 s
+            fail slew/func/SS: 5 pins over; worst u_state_ram.snow_row0[86]$_DFFE_PP_/D 0.3553 ns (at most 0.32), u_state_ram.snow_row1[86]$_DFFE_PP_/D 0.3535 ns (at most 0.32)
+            fail slew/shift/SS: 5 pins over; worst u_state_ram.snow_row0[86]$_DFFE_PP_/D 0.3553 ns (at most 0.32), u_state_ram.snow_row1[86]$_DFFE_PP_/D 0.3535 ns (at most 0.32)
+    SIGNOFF FAIL pdcp_lane (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed, DRC, LVS, equivalence, crossings and gate-level simulation among them:
+setup +0.02 ps at SS, hold +7.7 ps at FF, 6,123.0 um2 of cells, 37.67 mW. The five pins are the
+loads of ``net9278``, which the round's own slew repair made and drives with a BUFx2 (``wire9279``).
+Timed on its estimate the net was under the limit; routed it reads 355.3 ps. The loop had judged
+setup and hold alone, so it took this round as done. The figures were not kept in
+``signoff.csv``, since a later round replaces this lane.
+
+Fix: ``eco_slack.tcl`` now also counts the pins over the slew and capacitance limits in both modes
+at both corners, and ``eco_final.sh`` stops only when both counts are zero. On ``5_eco_1`` it reads
+``setup 0.0 hold 3.2 shift_hold 10.2 slew 5 cap 0``, so the loop goes on to a second round. Each
+round now also writes a key of its inputs' content (input database and extraction, the flow files
+other than the loop and its timing script, the OpenROAD version). A round with a matching key is
+judged again, not routed again. The key of ``5_eco_1`` was written once by hand, with the same
+function, from ``5_route`` and the flow files of ``bf232b7``, which the round ran on and which the
+change leaves as they were; the loop then kept the round (``eco_final: round 1 has the inputs of
+5_eco_1, which is kept``).
+
+The top's tree stage
+--------------------
+
+The top was placed on the first round's views (00:23 to 01:00). Its tree stage was running when
+the previous session stopped, and on the restart it stopped with::
+
+    Error: cts.tcl, 337 unmatched open brace in list
+
+``scan_reorder.tcl`` reads the chain list that placement wrote and writes its new order to the
+same file. The stopped run had been killed while it wrote the list, and the restart read half a
+line. A rerun also reordered the last run's order rather than the placement's, so a resumed build
+could differ from one built from scratch. The placement stage now keeps its list as
+``scan_chains_place.txt``, and the tree stage copies it back before it runs. The top's placement
+is built again for that copy.
+
+Second round
 ------------
 
-The lane's final stage, views and ``signoff run``, and the top on those views. A round that routes
-3,749 nets again took about as long as routing the lane, since the router's first iterations
-still visit the whole lane.
+Make was started again at ``72bd8b0`` (03:02, 12 threads). The second round repaired 8 slew
+violations and setup to +31.6 ps on its estimates, with 15 hold buffers: 55 cells added or
+resized, 102 net pins and 1,007 nets beside them routed again. Detailed routing stopped on the pin
+of earlier builds::
+
+    [ERROR DRT-1231] Pin u_in_buffer.side\[124\]\[0\]$_DFFE_PP_/SE does not have access point
+
+so the round runs again with every signal net routed (from 03:24).
