@@ -692,14 +692,27 @@ the SRAMs' typical-only model are estimates.
      - :doc:`tags-1`
    * - release-build-3
      - pdcp_lane
-     - ``make signoff`` from a clean checkout: the lane through its first ECO round
-     - 0.0 after the round (-22.3 before ECO)
+     - ``make signoff`` from a clean checkout: the lane through two ECO rounds; sign-off of the
+       first round fails on slew (5 pins at up to 355.3 ps); the build was lost with its machine
+       before the second round was judged
+     - +31.9 after the second round (0.0 after the first, -22.3 before ECO)
      -
-     - +3.2 after the round (+3.8 before ECO)
+     - +2.8 after the second round (+3.2 after the first, +3.8 before ECO)
      -
-     - 0 after the detailed route
-     - 38,129 cells at synthesis; the top synthesized at 96,550
+     - 0 after each detailed route
+     - 38,129 cells at synthesis; the top synthesized at 96,550; first round signed off in 27
+       groups, electrical failed
      - :doc:`release-build-3`
+   * - release-build-4
+     - pdcp_lane
+     - ``make signoff`` from a clean checkout on a new machine: running
+     -
+     -
+     -
+     -
+     -
+     - 38,129 cells at synthesis; the top synthesized at 96,550
+     - :doc:`release-build-4`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

@@ -129,3 +129,37 @@ of earlier builds::
     [ERROR DRT-1231] Pin u_in_buffer.side\[124\]\[0\]$_DFFE_PP_/SE does not have access point
 
 so the round runs again with every signal net routed (from 03:24).
+
+Result of the second round
+--------------------------
+
+The rerun with every signal net routed ran from 03:24 to 06:38, about 3 h 15 min at 12 threads
+with a peak of about 24 GB. The stubborn iterations went from 16 violations to 7 and the last one
+ended with none. Extracted and timed by ``eco_slack.tcl``::
+
+    eco_final: round 2, eco_slack: 5_eco_2 setup 31.9 hold 2.8 shift_hold 9.9 slew 0 cap 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane, extracted
+     - After the first round
+     - After the second round
+   * - setup at SS (ps)
+     - 0.0
+     - +31.9
+   * - hold, functional (ps)
+     - +3.2
+     - +2.8
+   * - hold, shift (ps)
+     - +10.2
+     - +9.9
+   * - pins over the slew limit
+     - 5
+     - 0
+
+The loop took ``5_eco_2`` as ``5_eco``, and make went on to the lane's final stage and views. The
+session stopped soon after, while make ran. The machine was then replaced, and the cache folder
+went with it, so ``5_eco_2``, its final stage and its views were never judged by ``signoff run``,
+and the top was never laid out on them. This build ends here; release-build-4 starts again from a
+clean checkout.

@@ -21,12 +21,16 @@ judged by `signoff run` at each level, and that build has not finished.
 
 - The RTL passes its function sign-off on this checkout (`signoff run --only
   lock,design,bench,mutants,coverage`, tags-1), as CI runs it on every landing.
-- The lane's clean build (release-build-3) is routed with no DRC marker. It read setup -22.3 ps
-  and hold +3.8 ps on its own extraction before ECO, and 0.0 ps and +3.2 ps after one ECO round,
-  which routes only what it touches. Its final stage and `signoff run` had not run when this was
-  written, so no lane layout of this checkout has been judged.
+- The lane's clean build (release-build-3) routed with no DRC marker. On its own extraction it read
+  setup -22.3 ps and hold +3.8 ps before ECO. After the first ECO round it read 0.0 ps and +3.2 ps.
+  `signoff run` on that round passed 27 groups and failed electrical on five pins over the slew
+  limit. The ECO loop now also counts slew and capacitance pins. Its second round read +31.9 ps
+  setup, +2.8 ps hold and no pin over a limit. That database was lost with its machine before its
+  final stage and `signoff run` ran, so no lane layout of this checkout has passed sign-off.
 - The top of this checkout, built on the rebuilt lane's views, has not been laid out. Its
   synthesis gives 96,550 cells.
+- A new build from a clean checkout (release-build-4) is running; runs/release-build-4.rst records
+  how far it got.
 
 Layouts of earlier commits, with ECO rounds and RTL that the checkout no longer runs, gave SIGNOFF
 PASS at both levels (lane-signoff-6 at `d6258e1`, top-signoff-6 at `047a4e1`), with the clock trunk
@@ -42,10 +46,10 @@ measured" where no layout of this checkout has reached the check yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 943 ps, every mode and corner | after one ECO round: setup 0.0 ps, hold +3.2 ps (shift +10.2 ps), extracted, not yet judged by `signoff run` | release-build-3 |
+| Core clock, lane | 943 ps, every mode and corner | after two ECO rounds: setup +31.9 ps, hold +2.8 ps (shift +9.9 ps), extracted, not judged by `signoff run` | release-build-3 |
 | Core and fabric clocks, top | 943 ps and 1250 ps | not measured | |
 | Clock skew across the hierarchy | 100 ps | not measured | |
-| Slew, capacitance, fanout | Liberty's limits | not measured | |
+| Slew, capacitance, fanout | Liberty's limits | lane after one ECO round: 5 pins over the slew limit (355.3 ps against 320 ps), the only failed group of its `signoff run`; after the second round no pin over a limit on the ECO loop's own count, not judged by `signoff run`; top not measured | release-build-3 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | tags-1 (bench `+test=workload`) |
 | S-boxes per round | 8 to 16 | 16; 8 misses 943 ps by 383 ps in the AES unit | lane-synth-1 (the lane's RTL is unchanged since) |
 | SNOW 3G rate | 1 cycle a 32-bit word | 1.0 within the 200-cycle read latency; 2.05 at 400 ns | tags-1 (bench `+test=workload`) |
