@@ -18,5 +18,14 @@ What ran
        +8.4 ps hold on its estimates
    * - top, synthesis on the lane's placed port views (a second make, 3 threads, 18:44 to 18:48)
      - 96,550 cells, as in release-build-3
-   * - lane, detailed route (from 18:47)
+   * - lane, detailed route (18:47 to 21:09)
+     - no marker, 532,900 vias, the same count as release-build-3's route at the same 12 threads;
+       2 h 22 min
+   * - lane, first ECO round (from 21:15)
      - running when this was written
+
+.. figure:: release-build-4-lane-route.png
+
+   The lane after its detailed route (``5_route.odb``), drawn by ``make build/pdcp_lane/5_route.png``
+   (``flow/scripts/picture.tcl`` and ``picture.py``): cells in light blue, flops in dark blue, the
+   clock trunk wire in orange, the SRAMs in dark grey.
