@@ -41,7 +41,7 @@ cts_SCRIPTS := flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/pa
 groute_SCRIPTS := flow/scripts/groute.tcl flow/scripts/clock_sinks.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl
 route_SCRIPTS := flow/scripts/route.tcl flow/scripts/trunk_guides.tcl
 block_clocks_SCRIPTS := flow/scripts/block_clocks.tcl flow/scripts/block_clock_routes.tcl
-eco_SCRIPTS := flow/scripts/eco.tcl flow/pdcp_lane/eco_settings.tcl flow/pdcp_engine/eco_settings.tcl flow/scripts/eco_wires.tcl flow/scripts/spef_merge.py flow/scripts/block_clock_routes.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
+eco_SCRIPTS := flow/scripts/eco.tcl flow/pdcp_lane/eco_settings.tcl flow/pdcp_engine/eco_settings.tcl flow/scripts/eco_wires.tcl flow/scripts/ripup_pins.tcl flow/scripts/spef_merge.py flow/scripts/block_clock_routes.tcl flow/scripts/padding.tcl flow/scripts/scan_enable.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_floor.tcl flow/scripts/clock_sinks.tcl flow/scripts/slow_nets.tcl
 finish_SCRIPTS := flow/scripts/finish.tcl flow/scripts/supply_vias.tcl
 eco_final_SCRIPTS := flow/scripts/eco_final.sh flow/scripts/eco_final.tcl flow/scripts/eco_slack.tcl flow/scripts/extract.tcl $(eco_SCRIPTS)
 $(foreach step,floorplan pdn place cts groute route block_clocks eco eco_final finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
@@ -194,7 +194,7 @@ signoff: final-lane views-lane final-top
 
 # the README's test command
 ci: signoff-function place-lane check-floorplan-lane check-floorplan-fails early-lane early-top \
-  check-xprop-lane check-xprop-top check-xprop-fails check-scan-lane check-scan-fails check-spef-merge
+  check-xprop-lane check-xprop-top check-xprop-fails check-scan-lane check-scan-fails check-spef-merge check-ripup-pins
 
 # layout pictures: build/LEVEL/STAGE.png from build/LEVEL/STAGE.odb
 $(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/picture.tcl flow/scripts/picture.py

@@ -14,3 +14,20 @@ check-spef-merge:
 	  > $(BUILD)/spef_merge/bad.log 2>&1; then echo "the merge passed an estimate of a net that is neither extracted nor new"; exit 1; fi
 	grep -q "neither in .* nor new, first net7" $(BUILD)/spef_merge/bad.log
 	@echo "spef merge: replaced, added and kept as expected, and fails on its bad input"
+
+# The pins that an ECO round's next try routes again (flow/scripts/ripup_pins.tcl), named as the
+# detailed router names them in DRT-1231, on the placed lane: two pins of one flop are found, and a
+# pin named without the database's escapes must fail.
+RIPUP_CASE := tests/cases/ripup_pins
+.PHONY: check-ripup-pins
+check-ripup-pins: $(BUILD)/$(LANE)/4_place.odb
+	@mkdir -p $(BUILD)/ripup_pins
+	PROJECT_ROOT=$(PROJECT_ROOT) RIPUP_DB=$(BUILD)/$(LANE)/4_place.odb RIPUP_PINS=$(RIPUP_CASE)/good.txt \
+	  $(OPENROAD) -exit -no_init $(RIPUP_CASE)/run.tcl > $(BUILD)/ripup_pins/good.log 2>&1 || { cat $(BUILD)/ripup_pins/good.log; exit 1; }
+	grep -q "^ripup_pins: 2 pins named$$" $(BUILD)/ripup_pins/good.log
+	test $$(grep -c "^ripup_pins: net .* routed again$$" $(BUILD)/ripup_pins/good.log) -eq 2
+	if PROJECT_ROOT=$(PROJECT_ROOT) RIPUP_DB=$(BUILD)/$(LANE)/4_place.odb RIPUP_PINS=$(RIPUP_CASE)/unescaped.txt \
+	  $(OPENROAD) -exit -no_init $(RIPUP_CASE)/run.tcl > $(BUILD)/ripup_pins/bad.log 2>&1; then \
+	  echo "the pin list passed a pin that the database does not hold"; exit 1; fi
+	grep -q "ERROR: ripup_pins: no instance for the pin u_in_buffer.side\[124\]\[0\]" $(BUILD)/ripup_pins/bad.log
+	@echo "ripup pins: named pins found, and an unknown pin fails"

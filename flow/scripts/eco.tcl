@@ -19,6 +19,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/clock_sinks.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/slow_nets.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/block_clock_routes.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_wires.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/ripup_pins.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* *_ASAP7_75t_R}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LEVEL_BUILD)/$eco_input.spef
@@ -41,6 +42,10 @@ proc eco_estimate {} {
   }
 }
 
+# Every signal net's pins before the round's changes: a net whose pins change keeps a wire that no
+# longer matches them (a buffer that the setup repair takes out moves its loads onto its input net,
+# and no cell on that net is added or resized), so it is routed again.
+set pins_before [eco_net_pins]
 # Unchanged cells are locked, so legalization moves only new and resized ones.
 set before [dict create]
 foreach inst [[block] getInsts] {
@@ -175,6 +180,24 @@ foreach inst $touched {
   }
 }
 puts "eco: wires of $rerouted net pins destroyed"
+set repinned 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_pin_signature $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr repinned
+  }
+}
+puts "eco: wires of $repinned nets whose pins changed destroyed"
+
+# Pins on which an earlier try of this round stopped without an access point (DRT-1231), named in
+# ECO_RIPUP_PINS by eco_final.sh: their nets are routed again (ripup_pins.tcl).
+if {[info exists ::env(ECO_RIPUP_PINS)] && $::env(ECO_RIPUP_PINS) ne ""} {
+  ripup_named_pins $::env(ECO_RIPUP_PINS)
+}
 
 # The router finds access points only for pins on nets that it routes from the start. When a later
 # iteration rips up an old net beside a new cell, a pin there can have none, and detailed routing
@@ -182,6 +205,14 @@ puts "eco: wires of $rerouted net pins destroyed"
 # that abut a touched cell, in its row or the rows above and below, are routed again too. Within
 # 2 um that was 17,597 of the lane's nets. Clock nets keep their wires, since their guides come
 # from the trunk rules of the first route.
+# A level can leave these nets as they are (eco_reroute_neighbours 0) and route only what the
+# round changed, with a pin that then stops the router named in ECO_RIPUP_PINS on the next try.
+# The router's first pass visits the whole block whatever it routes, but the passes after it work
+# only where violations are, and rerouting thousands of nets beside the touched cells left as many
+# violations as a first route (about 20,000) and took as long.
+if {![info exists eco_reroute_neighbours]} {
+  set eco_reroute_neighbours 1
+}
 set units [[ord::get_db] getDbuPerMicron]
 set reach [expr {int(0.3 * $units)}]
 set buckets [dict create]
@@ -194,7 +225,7 @@ foreach inst [[block] getInsts] {
   dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
 }
 set neighbours 0
-foreach inst $touched {
+foreach inst [expr {$eco_reroute_neighbours ? $touched : {}}] {
   set box [$inst getBBox]
   for {set bx [expr {([$box xMin] - $reach) / $bucket - 1}]} {$bx <= ([$box xMax] + $reach) / $bucket} {incr bx} {
     for {set by [expr {([$box yMin] - $reach) / $bucket - 1}]} {$by <= ([$box yMax] + $reach) / $bucket} {incr by} {

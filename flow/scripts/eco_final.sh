@@ -3,7 +3,8 @@
 # it touches, so its extraction moves little; the rounds go on until the routed extraction meets
 # setup and hold in both modes and has no pin over the slew or capacitance limits, as sign-off
 # judges them, four rounds at most. A round whose router stops on a pin without access points
-# (DRT-1231) runs again with every signal net routed.
+# (DRT-1231) is tried again with that pin's net routed again too (ECO_RIPUP_PINS), four tries at
+# most, and then once more with every signal net routed.
 #
 # A round whose inputs are unchanged in content is not run again: each round's key is the md5 of
 # its input database and extraction, of every file under flow/ but this loop and eco_slack.tcl (which
@@ -14,6 +15,7 @@ cd "$PROJECT_ROOT"
 build=$LEVEL_BUILD
 input=5_route
 rounds=4
+tries=4
 
 round_key() {
   [ -f "$build/$1.odb" ] && [ -f "$build/$1.spef" ] || return 1
@@ -33,11 +35,30 @@ for round in $(seq 1 $rounds); do
     echo "eco_final: round $round has the inputs of $output, which is kept"
   else
     rm -f "$build/$output.key"
-    ECO_INPUT=$input ECO_OUTPUT=$output openroad -threads "$THREADS" -exit -no_init \
-      flow/scripts/eco_final.tcl > "$log" 2>&1
-    status=$?
+    pins=$build/$output.ripup_pins
+    : > "$pins"
+    try=1
+    while :; do
+      ECO_INPUT=$input ECO_OUTPUT=$output ECO_RIPUP_PINS=$pins openroad -threads "$THREADS" -exit -no_init \
+        flow/scripts/eco_final.tcl > "$log" 2>&1
+      status=$?
+      [ $status -ne 0 ] && grep -q "DRT-1231" "$log" || break
+      pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | head -n 1)
+      if [ -z "$pin" ] || grep -qxF "$pin" "$pins"; then
+        echo "eco_final: round $round, try $try, stopped on DRT-1231 at ${pin:-a pin not named}, which an earlier try had already routed again"
+        break
+      fi
+      if [ $try -ge $tries ]; then
+        echo "eco_final: round $round stopped on DRT-1231 in $try tries"
+        break
+      fi
+      echo "eco_final: round $round, try $try, stopped on DRT-1231 at $pin; the next try routes its net again"
+      echo "$pin" >> "$pins"
+      try=$((try + 1))
+      log=$build/logs/${output}_try$try.log
+    done
     if [ $status -ne 0 ] && grep -q "DRT-1231" "$log"; then
-      echo "eco_final: round $round stopped on DRT-1231; it runs again with every signal net routed"
+      echo "eco_final: round $round runs again with every signal net routed"
       log=$build/logs/${output}_all.log
       ECO_INPUT=$input ECO_OUTPUT=$output ECO_REROUTE_SIGNALS=1 openroad -threads "$THREADS" -exit -no_init \
         flow/scripts/eco_final.tcl > "$log" 2>&1
