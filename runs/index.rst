@@ -705,7 +705,8 @@ the SRAMs' typical-only model are estimates.
      - :doc:`release-build-3`
    * - release-build-4
      - pdcp_lane
-     - ``make signoff`` from a clean checkout on a new machine: running
+     - ``make signoff`` from a clean checkout on a new machine: the lane routed with no marker,
+       its first ECO round unfinished
      -
      -
      -

@@ -29,8 +29,8 @@ judged by `signoff run` at each level, and that build has not finished.
   final stage and `signoff run` ran, so no lane layout of this checkout has passed sign-off.
 - The top of this checkout, built on the rebuilt lane's views, has not been laid out. Its
   synthesis gives 96,550 cells.
-- A new build from a clean checkout (release-build-4) is running; runs/release-build-4.rst records
-  how far it got.
+- A new build from a clean checkout (release-build-4) reached the lane's first ECO round. That
+  round now routes only the nets it changes. runs/release-build-4.rst records how far it got.
 
 Layouts of earlier commits, with ECO rounds and RTL that the checkout no longer runs, gave SIGNOFF
 PASS at both levels (lane-signoff-6 at `d6258e1`, top-signoff-6 at `047a4e1`), with the clock trunk
