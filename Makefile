@@ -28,6 +28,17 @@ $(BUILD)/stamps/$(1).md5: FORCE
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 endef
+# The scripts of the extractions, the lane's views and the pictures are judged by content too. Their
+# stamps came after the stage stamps, so a stamp made for the first time is dated at the epoch: a
+# build folder made before it existed is taken as current, not built again. The hand-off views and
+# the own checks (mk/) still depend on their scripts by date.
+define script_stamp
+$(BUILD)/stamps/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) 2>/dev/null | md5sum > $$@.new
+	@if [ -f $$@ ]; then cmp -s $$@.new $$@ || mv $$@.new $$@; else mv $$@.new $$@ && touch -d @0 $$@; fi
+	@rm -f $$@.new
+endef
 FORCE:
 
 $(eval $(call content_stamp,$(LANE)-rtl,$(LANE_RTL)))
@@ -46,6 +57,9 @@ finish_SCRIPTS := flow/scripts/finish.tcl flow/scripts/supply_vias.tcl
 eco_final_SCRIPTS := flow/scripts/eco_final.sh flow/scripts/eco_final.tcl flow/scripts/eco_slack.tcl flow/scripts/extract.tcl $(eco_SCRIPTS)
 $(foreach step,floorplan pdn place cts groute route block_clocks eco eco_final finish,$(eval $(call content_stamp,stage-$(step),$(COMMON_SCRIPTS) $($(step)_SCRIPTS))))
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-synth,flow/$(level)/config.mk flow/synth/synth.tcl)))
+$(eval $(call script_stamp,script-extract,flow/scripts/extract.tcl $(COMMON_SCRIPTS)))
+$(eval $(call script_stamp,script-lane-views,flow/scripts/views.tcl flow/scripts/straps.tcl flow/$(LANE)/settings.tcl $(COMMON_SCRIPTS)))
+$(eval $(call script_stamp,script-picture,flow/scripts/picture.tcl flow/scripts/picture.py))
 # A level's ECO settings are read by the ECO rounds alone, so they are stamped with those rounds.
 $(foreach level,$(LEVELS),$(eval $(call content_stamp,$(level)-config,$(filter-out %/eco_settings.tcl,$(wildcard flow/$(level)/*.tcl)) flow/$(level)/*.txt flow/constraints/$(level)_*.sdc)))
 
@@ -118,7 +132,7 @@ $(eval $(call stage,$(LANE),6_final,$(BUILD)/$(LANE)/5_eco.odb,finish,FINISH_INP
 $(eval $(call stage,$(TOP),6_final,$(BUILD)/$(TOP)/5_eco3.odb,finish,FINISH_INPUT=5_eco3))
 
 # parasitics of a routed database, for the next ECO round
-$(BUILD)/%.spef: $(BUILD)/%.odb flow/scripts/extract.tcl
+$(BUILD)/%.spef: $(BUILD)/%.odb $(BUILD)/stamps/script-extract.md5
 	$(call level_env,$(patsubst %/,%,$(dir $*))) EXTRACT_STAGE=$(notdir $*) $(OPENROAD) -threads $(THREADS) -exit -no_init flow/scripts/extract.tcl > $(dir $@)logs/$(notdir $*)_extract.log 2>&1
 
 # GDS: the routed layout merged with the kit's cell and macro layouts by the flow's own streamer
@@ -134,9 +148,9 @@ define lane_views
 	    $(OPENROAD) -threads $(THREADS) -exit -no_init flow/scripts/views.tcl > $(BUILD)/$(LANE)/logs/$(2)_$$corner.log 2>&1 || exit 1; \
 	done
 endef
-$(LANE_PORT_VIEWS) &: $(BUILD)/$(LANE)/4_place.odb flow/scripts/views.tcl
+$(LANE_PORT_VIEWS) &: $(BUILD)/$(LANE)/4_place.odb $(BUILD)/stamps/script-lane-views.md5
 	$(call lane_views,4_place,port_views,slow)
-$(LANE_VIEWS) &: $(BUILD)/$(LANE)/6_final.odb flow/scripts/views.tcl
+$(LANE_VIEWS) &: $(BUILD)/$(LANE)/6_final.odb $(BUILD)/stamps/script-lane-views.md5
 	$(call lane_views,6_final,views,slow fast typical)
 
 synth-lane: $(BUILD)/$(LANE)/1_synth.v
@@ -197,7 +211,7 @@ ci: signoff-function place-lane check-floorplan-lane check-floorplan-fails early
   check-xprop-lane check-xprop-top check-xprop-fails check-scan-lane check-scan-fails check-spef-merge check-ripup-pins
 
 # layout pictures: build/LEVEL/STAGE.png from build/LEVEL/STAGE.odb
-$(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/picture.tcl flow/scripts/picture.py
+$(BUILD)/%.png: $(BUILD)/%.odb $(BUILD)/stamps/script-picture.md5
 	PICTURE_DB=$(PROJECT_ROOT)/$< PICTURE_BOXES=$(PROJECT_ROOT)/$(BUILD)/$*.boxes $(OPENROAD) -exit -no_init flow/scripts/picture.tcl > $(BUILD)/$*.picture.log 2>&1
 	python3 flow/scripts/picture.py $(BUILD)/$*.boxes $@ $(if $(findstring $(TOP),$*),600,200)
 
