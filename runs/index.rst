@@ -705,14 +705,16 @@ the SRAMs' typical-only model are estimates.
      - :doc:`release-build-3`
    * - release-build-4
      - pdcp_lane
-     - ``make signoff`` from a clean checkout on a new machine: the lane routed with no marker,
-       its first ECO round unfinished
+     - ``make signoff`` from a clean checkout on a new machine: the lane through two ECO rounds,
+       its final stage and views; its ``signoff run`` stopped with the machine after 11 groups
+       passed; the top reached its global route
+     - +31.8 after the second round (-4.3 after the first)
      -
+     - +2.9 after the second round (+3.6 after the first)
      -
-     -
-     -
-     -
-     - 38,129 cells at synthesis; the top synthesized at 96,550
+     - 0 after each detailed route
+     - 38,129 cells at synthesis, 44,604 at final; utilization 51.7%, SLVT 0.54%, trunk 283.8 um
+       off M5/M6; the top synthesized at 96,550
      - :doc:`release-build-4`
    * - top-cts-3
      - pdcp_engine

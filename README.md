@@ -21,16 +21,15 @@ judged by `signoff run` at each level, and that build has not finished.
 
 - The RTL passes its function sign-off on this checkout (`signoff run --only
   lock,design,bench,mutants,coverage`, tags-1), as CI runs it on every landing.
-- The lane's clean build (release-build-3) routed with no DRC marker. On its own extraction it read
-  setup -22.3 ps and hold +3.8 ps before ECO. After the first ECO round it read 0.0 ps and +3.2 ps.
-  `signoff run` on that round passed 27 groups and failed electrical on five pins over the slew
-  limit. The ECO loop now also counts slew and capacitance pins. Its second round read +31.9 ps
-  setup, +2.8 ps hold and no pin over a limit. That database was lost with its machine before its
-  final stage and `signoff run` ran, so no lane layout of this checkout has passed sign-off.
-- The top of this checkout, built on the rebuilt lane's views, has not been laid out. Its
-  synthesis gives 96,550 cells.
-- A new build from a clean checkout (release-build-4) reached the lane's first ECO round. That
-  round now routes only the nets it changes. runs/release-build-4.rst records how far it got.
+- The lane was built from a clean checkout of this flow through its final stage and views
+  (release-build-4, at `839c3a3`, which differs from this checkout only in records and the
+  Makefile's dependencies). Each detailed route ended with no DRC marker. After two ECO rounds its
+  final database reads setup +31.8 ps at SS and hold +2.9 ps. Its `signoff run` passed eleven
+  groups, equivalence, LVS, placement, slack, corners, bench and rtl among them, and then stopped
+  with its machine before electrical, drc and the others reported, so it gave no verdict. That
+  database was lost with its machine. The build runs again as release-build-5.
+- The top of this checkout, built on the rebuilt lane's views, reached its global route in
+  release-build-4 and has not been judged. Its synthesis gives 96,550 cells.
 
 Layouts of earlier commits, with ECO rounds and RTL that the checkout no longer runs, gave SIGNOFF
 PASS at both levels (lane-signoff-6 at `d6258e1`, top-signoff-6 at `047a4e1`), with the clock trunk
@@ -46,25 +45,25 @@ measured" where no layout of this checkout has reached the check yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 943 ps, every mode and corner | after two ECO rounds: setup +31.9 ps, hold +2.8 ps (shift +9.9 ps), extracted, not judged by `signoff run` | release-build-3 |
+| Core clock, lane | 943 ps, every mode and corner | after two ECO rounds: setup +31.8 ps, hold +2.9 ps (shift +10.1 ps), extracted; `signoff run`'s slack (36 of 36) and corners (11 of 11) groups passed, with no verdict for the run | release-build-4 |
 | Core and fabric clocks, top | 943 ps and 1250 ps | not measured | |
 | Clock skew across the hierarchy | 100 ps | not measured | |
-| Slew, capacitance, fanout | Liberty's limits | lane after one ECO round: 5 pins over the slew limit (355.3 ps against 320 ps), the only failed group of its `signoff run`; after the second round no pin over a limit on the ECO loop's own count, not judged by `signoff run`; top not measured | release-build-3 |
+| Slew, capacitance, fanout | Liberty's limits | lane after two ECO rounds: no pin over the slew or capacitance limit on the ECO loop's count, not judged by `signoff run` (its electrical group did not report); top not measured | release-build-4 |
 | AES rate at 16 S-boxes | at most 22 cycles a block | 22 (`aes_cycles_per_block`) | tags-1 (bench `+test=workload`) |
 | S-boxes per round | 8 to 16 | 16; 8 misses 943 ps by 383 ps in the AES unit | lane-synth-1 (the lane's RTL is unchanged since) |
 | SNOW 3G rate | 1 cycle a 32-bit word | 1.0 within the 200-cycle read latency; 2.05 at 400 ns | tags-1 (bench `+test=workload`) |
 | EIA1 rate | 4 cycles a 64-bit block | 4.0 | tags-1 (bench `+test=workload`) |
-| Lane size | about 26,000 cells (52,000 allowed) | 38,129 cells at synthesis | release-build-3 |
-| Top size | 90,000 cells, corrected at trial synthesis (135,000 allowed) | 96,550 cells at synthesis | release-build-3 |
-| Lane utilization | 53% routed | not measured | |
+| Lane size | about 26,000 cells (52,000 allowed) | 38,129 cells at synthesis, 44,604 in the final database | release-build-4 |
+| Top size | 90,000 cells, corrected at trial synthesis (135,000 allowed) | 96,550 cells at synthesis | release-build-4 |
+| Lane utilization | 53% routed | 51.7% (`make measure-lane`) | release-build-4 |
 | Outline | 2:1 | 483.84 x 241.92 um, lanes 98.496 x 172.8 um, set by the floorplan settings | runs/index.rst (RTL freeze) |
 | Channels between lanes | at most 12 um | 5.184 um in the floorplan settings; not measured on a layout | |
-| SLVT share | at most 35% | not measured | |
-| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | not measured; open in `signoff/pending` | |
-| Reserved tracks | no wire on them | not measured | |
+| SLVT share | at most 35% | lane 0.54% (241 of 44,604 cells); top not measured | release-build-4 |
+| Clock trunks on M5/M6 (lane), M6/M7 (top) | all trunk wire | lane: 283.8 um on M2 to M4 outside pin access (M2 28.0, M3 76.8, M4 179.1 um), failed, open in `signoff/pending`; top not measured | release-build-4 |
+| Reserved tracks | no wire on them | lane: 0 of 540 reserved M6 tracks occupied; top not measured | release-build-4 |
 | Top timing model against the flat block | within 10 ps (own bound) | not measured; open in `signoff/pending` | |
 | Static IR drop | 1% a level, 1.5 mW a SRAM | not measured | |
-| RTL against netlist | proved | not measured | |
+| RTL against netlist | proved | lane: `signoff run`'s equiv and rtl (7 of 7) groups passed, 4 of 18,998 compare points resting on random cycles by the command's own note; top not measured | release-build-4 |
 | Coverage | 90% of lines and branches | top 99.93% and 99.94%; lane 100% and 100% with its unit bench | tags-1, release-build-3 |
 | Mutants caught | 85% of 30, 70% of 20 | top 90% and 100%; lane 96.7% and 85% | tags-1, release-build-3 |
 | Scan shift, four-state reset | every chain, no unknown control output | lane 8 of 8 on its placed netlist, no unknown output after any reset at either level | CI (`check-scan-lane`, `check-xprop-*`) |
@@ -94,5 +93,7 @@ sign-off. `make model` also needs Debian's `rumur`, and the mutant proofs need S
 | `tests/formal/mutant_equivalence.sh [PATCH...]` | k-induction of a mutant patch against the RTL (by default the two surviving top mutants); ends `FORMAL FAIL` while the lane's phase-gate mutant is not proved (runs/mutants-4.rst) |
 
 The flow's stages are synthesis, floorplan, power grid, placement, clock tree, global route,
-detailed route, ECO and final, each saving a database. `build/` may be a link to a cache folder;
-each stage redoes its work only when the content of its inputs changes.
+detailed route, ECO and final, each saving a database. `build/` may be a link to a cache folder.
+Each stage, extraction, lane view and picture redoes its work only when the content of its inputs
+changes. The hand-off views and the own checks in `mk/` depend on their scripts by date, so a new
+checkout over an old build folder writes them again; none of them feeds a layout stage.
