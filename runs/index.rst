@@ -716,6 +716,16 @@ the SRAMs' typical-only model are estimates.
      - 38,129 cells at synthesis, 44,604 at final; utilization 51.7%, SLVT 0.54%, trunk 283.8 um
        off M5/M6; the top synthesized at 96,550
      - :doc:`release-build-4`
+   * - release-build-5
+     - pdcp_lane
+     - ``make signoff`` from a clean checkout on another new machine; running
+     - +4.8 at global route (estimates)
+     -
+     -
+     -
+     -
+     - 38,129 cells at synthesis; the top synthesized at 96,550
+     - :doc:`release-build-5`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

@@ -1,0 +1,24 @@
+release-build-5: both levels from a clean checkout, again on a new machine
+=========================================================================
+
+The machine of release-build-4 was replaced, and the cache folder with the lane's final database
+and views went with it. ``make signoff THREADS=12`` was started again at ``efae0e0`` in a clean
+clone, with ``build/`` a link to an empty cache folder (15 cores, 47 GB), at 04:41 UTC. The flow
+under ``flow/`` is that of release-build-4 (``839c3a3``), and the thread count is the same, so the
+lane's stages are expected to repeat that build's figures.
+
+What ran
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - lane, synthesis to global route (04:41 to 05:00 UTC)
+     - 38,129 cells at synthesis; global route saved at +4.8 ps setup on its estimates, as in
+       release-build-4
+   * - top, synthesis on the lane's placed port views (a second make, 3 threads, 04:52 to 05:05)
+     - 96,550 cells, as in release-build-4
+   * - lane, detailed route (from 05:00)
+     - running when this was written
