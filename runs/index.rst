@@ -718,12 +718,13 @@ the SRAMs' typical-only model are estimates.
      - :doc:`release-build-4`
    * - release-build-5
      - pdcp_lane
-     - ``make signoff`` from a clean checkout on another new machine; running
+     - ``make signoff`` from a clean checkout on another new machine: the lane routed, its first
+       ECO round running
      - +4.8 at global route (estimates)
      -
      -
      -
-     -
+     - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550
      - :doc:`release-build-5`
    * - top-cts-3

@@ -20,5 +20,9 @@ What ran
        release-build-4
    * - top, synthesis on the lane's placed port views (a second make, 3 threads, 04:52 to 05:05)
      - 96,550 cells, as in release-build-4
-   * - lane, detailed route (from 05:00)
+   * - lane, detailed route (05:00 to 07:28)
+     - no marker after the last iteration (26,827 violations after the first, 10 in three
+       iterations before the last); 532,900 vias, as in release-build-4; 2 h 25 min, peak 21.2 GB.
+       A local CI run at 3 threads shared the machine from 04:56 to 06:06.
+   * - lane, first ECO round (from 07:30)
      - running when this was written
