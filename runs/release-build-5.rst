@@ -24,5 +24,9 @@ What ran
      - no marker after the last iteration (26,827 violations after the first, 10 in three
        iterations before the last); 532,900 vias, as in release-build-4; 2 h 25 min, peak 21.2 GB.
        A local CI run at 3 threads shared the machine from 04:56 to 06:06.
-   * - lane, first ECO round (from 07:30)
+   * - lane, first ECO round, first try (07:30 to 08:13)
+     - 215 cells added or resized, 193 net pins routed again, 0 nets beside the touched cells;
+       violations 3,724, then 728; then DRT-1231 at ``u_state_ram.snow_row0\[189\]$_DFFE_PP_/SE``,
+       as in release-build-4
+   * - the same round, second try with that pin's net routed too (from 08:14)
      - running when this was written
