@@ -718,11 +718,11 @@ the SRAMs' typical-only model are estimates.
      - :doc:`release-build-4`
    * - release-build-5
      - pdcp_lane
-     - ``make signoff`` from a clean checkout on another new machine: the lane routed, its first
-       ECO round running
-     - +4.8 at global route (estimates)
+     - ``make signoff`` from a clean checkout on another new machine: the lane through its first
+       ECO round, as release-build-4's; stopped in the second round
+     - -4.3 after the first round
      -
-     -
+     - +3.6 after the first round
      -
      - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550

@@ -28,5 +28,17 @@ What ran
      - 215 cells added or resized, 193 net pins routed again, 0 nets beside the touched cells;
        violations 3,724, then 728; then DRT-1231 at ``u_state_ram.snow_row0\[189\]$_DFFE_PP_/SE``,
        as in release-build-4
-   * - the same round, second try with that pin's net routed too (from 08:14)
-     - running when this was written
+   * - the same round, second try with that pin's net routed too (08:14 to 10:00)
+     - no marker: violations 3,731, 724, 572, 90, 26, 15, 15, then 0, as in release-build-4;
+       detailed route 1 h 39 min (1 h 23 min there), peak 24.1 GB
+   * - lane, second ECO round (from 10:02)
+     - running when this was written; the build stops with this session
+
+Result of the first round, extracted and timed by ``eco_slack.tcl``::
+
+    eco_final: round 1, eco_slack: 5_eco_1 setup -4.3 hold 3.6 shift_hold 10.1 slew 5 cap 0
+
+the figures of release-build-4's first round, so the loop goes on to a second round. Every figure
+that this build has reached so far equals release-build-4's. A later session resumes from the
+saved ``5_eco_1`` if the cache folder is kept: the round's key (``5_eco_1.key``) matches its inputs,
+so it is judged again and not routed again.
