@@ -32,7 +32,8 @@ What ran
      - no marker: violations 3,731, 724, 572, 90, 26, 15, 15, then 0, as in release-build-4;
        detailed route 1 h 39 min (1 h 23 min there), peak 24.1 GB
    * - lane, second ECO round (from 10:02)
-     - running when this was written; the build stops with this session
+     - stopped unfinished at 10:10, with the session; the machine was then replaced and the cache
+       folder lost, so the build went on as release-build-6
 
 Result of the first round, extracted and timed by ``eco_slack.tcl``::
 

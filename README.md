@@ -27,7 +27,9 @@ judged by `signoff run` at each level, and that build has not finished.
   final database reads setup +31.8 ps at SS and hold +2.9 ps. Its `signoff run` passed eleven
   groups, equivalence, LVS, placement, slack, corners, bench and rtl among them, and then stopped
   with its machine before electrical, drc and the others reported, so it gave no verdict. That
-  database was lost with its machine. The build runs again as release-build-5.
+  database was lost with its machine. Its repeat, release-build-5, gave the same figures through
+  the lane's first ECO round and was lost with the next machine; the build runs again as
+  release-build-6.
 - The top of this checkout, built on the rebuilt lane's views, reached its global route in
   release-build-4 and has not been judged. Its synthesis gives 96,550 cells.
 
