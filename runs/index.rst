@@ -729,12 +729,13 @@ the SRAMs' typical-only model are estimates.
      - :doc:`release-build-5`
    * - release-build-6
      - pdcp_lane
-     - ``make signoff`` from a clean checkout on a third new machine: the lane from synthesis
+     - ``make signoff`` from a clean checkout on a third new machine: the lane through its
+       detailed route and into its first ECO round, as release-build-5's
      - +4.8 at global route
      -
      - +8.4 at global route
      -
-     - running
+     - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550
      - :doc:`release-build-6`
    * - top-cts-3

@@ -20,5 +20,11 @@ What ran
        estimates, as in release-build-4 and release-build-5
    * - top, synthesis on the lane's placed port views (a second make, 3 threads, 15:39 to 15:56)
      - 96,550 cells, as in release-build-4 and release-build-5
-   * - lane, detailed route (from 15:31)
-     - running when this was written
+   * - lane, detailed route (15:31 to 18:32)
+     - no marker after the last iteration: violations 26,827, 8,499, 7,056, 651, 161, 55, 15, 10,
+       10, then 0, as in release-build-5; 532,900 vias, as in release-build-4 and release-build-5;
+       2 h 58 min (2 h 25 min in release-build-5, on another machine of the same kind), peak
+       21.2 GB
+   * - lane, first ECO round, first try (from 18:34)
+     - 215 cells added or resized, 193 net pins routed again, 0 nets beside the touched cells, as
+       in release-build-5; detailed route running when this was written
