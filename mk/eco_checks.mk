@@ -31,3 +31,11 @@ check-ripup-pins: $(BUILD)/$(LANE)/4_place.odb
 	  echo "the pin list passed a pin that the database does not hold"; exit 1; fi
 	grep -q "ERROR: ripup_pins: no instance for the pin u_in_buffer.side\[124\]\[0\]" $(BUILD)/ripup_pins/bad.log
 	@echo "ripup pins: named pins found, and an unknown pin fails"
+
+# The ECO loop's retry (flow/scripts/eco_final.sh), with a stand-in for openroad whose router stops
+# on one pin (tests/cases/eco_resume): the next try routes that pin's net, a round begun again on the
+# same inputs starts from its last try, a kept round is not routed again, and changed inputs start
+# with no pin.
+.PHONY: check-eco-resume
+check-eco-resume:
+	bash tests/cases/eco_resume/run.sh $(PROJECT_ROOT)/$(BUILD)/eco_resume

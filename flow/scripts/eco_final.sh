@@ -4,7 +4,8 @@
 # setup and hold in both modes and has no pin over the slew or capacitance limits, as sign-off
 # judges them, four rounds at most. A round whose router stops on a pin without access points
 # (DRT-1231) is tried again with that pin's net routed again too (ECO_RIPUP_PINS), four tries at
-# most, and then once more with every signal net routed.
+# most, and then once more with every signal net routed. Those pins are kept with the round's key,
+# and a round begun again on the same inputs starts from its last try.
 #
 # A round whose inputs are unchanged in content is not run again: each round's key is the md5 of
 # its input database and extraction, of every file under flow/ but this loop and eco_slack.tcl (which
@@ -36,8 +37,17 @@ for round in $(seq 1 $rounds); do
   else
     rm -f "$build/$output.key"
     pins=$build/$output.ripup_pins
-    : > "$pins"
-    try=1
+    # The pins that earlier tries on these same inputs stopped on are kept, with the key they were
+    # found at, so that a round begun again after a stop starts where its last try did, rather
+    # than routing again the tries that are known to stop.
+    if [ -f "$build/$output.ripup_key" ] && [ -f "$pins" ] && [ "$(cat "$build/$output.ripup_key")" = "$key" ]; then
+      echo "eco_final: round $round starts with the $(grep -c . "$pins") pins that earlier tries on its inputs stopped on"
+    else
+      : > "$pins"
+      echo "$key" > "$build/$output.ripup_key"
+    fi
+    try=$(( $(grep -c . "$pins") + 1 ))
+    [ $try -gt 1 ] && log=$build/logs/${output}_try$try.log
     while :; do
       ECO_INPUT=$input ECO_OUTPUT=$output ECO_RIPUP_PINS=$pins openroad -threads "$THREADS" -exit -no_init \
         flow/scripts/eco_final.tcl > "$log" 2>&1
