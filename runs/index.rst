@@ -730,7 +730,8 @@ the SRAMs' typical-only model are estimates.
    * - release-build-6
      - pdcp_lane
      - ``make signoff`` from a clean checkout on a third new machine: the lane through its
-       detailed route and into its first ECO round, as release-build-5's
+       detailed route and its first ECO round's DRT-1231 at the same pin as release-build-5's;
+       stopped in that round's second try
      - +4.8 at global route
      -
      - +8.4 at global route

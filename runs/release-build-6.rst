@@ -25,6 +25,19 @@ What ran
        10, then 0, as in release-build-5; 532,900 vias, as in release-build-4 and release-build-5;
        2 h 58 min (2 h 25 min in release-build-5, on another machine of the same kind), peak
        21.2 GB
-   * - lane, first ECO round, first try (from 18:34)
-     - 215 cells added or resized, 193 net pins routed again, 0 nets beside the touched cells, as
-       in release-build-5; detailed route running when this was written
+   * - lane, first ECO round, first try (18:34 to 19:33)
+     - 215 cells added or resized, 193 net pins routed again, 0 nets beside the touched cells;
+       violations 3,724, then 728; then DRT-1231 at ``u_state_ram.snow_row0\[189\]$_DFFE_PP_/SE``,
+       as in release-build-4 and release-build-5
+   * - the same round, second try with that pin's net routed too (from 19:45)
+     - running when this build stopped with the session
+
+Every figure that this build reached equals release-build-5's, on a machine whose detailed route ran
+about a fifth slower. The build was started at ``24437d2``, whose ECO loop clears the pins of a
+round's earlier tries whenever the round begins. From ``0145610`` on, the loop keeps those pins with
+the md5 key of the round's inputs and begins a round on the same inputs from its last try. So that a
+resumed build starts this round from its second try, the key of the round's inputs
+(``7d44ccdf6a9424c77910aadbd04507a4``, from ``5_route`` and ``flow/`` as that loop computes it) was
+written as ``5_eco_1.ripup_key`` beside the kept pin in the cache folder. A later session resumes
+from the cache folder if it is kept, with ``git pull`` and ``make signoff THREADS=12``: the stages up
+to ``5_route`` are kept by content, and the first ECO round begins at its second try.

@@ -28,8 +28,9 @@ judged by `signoff run` at each level, and that build has not finished.
   groups, equivalence, LVS, placement, slack, corners, bench and rtl among them, and then stopped
   with its machine before electrical, drc and the others reported, so it gave no verdict. That
   database was lost with its machine. Its repeat, release-build-5, gave the same figures through
-  the lane's first ECO round and was lost with the next machine; the build runs again as
-  release-build-6.
+  the lane's first ECO round and was lost with the next machine. Release-build-6 repeated them
+  again through the lane's detailed route (no marker, 532,900 vias) and stopped in its first ECO
+  round.
 - The top of this checkout, built on the rebuilt lane's views, reached its global route in
   release-build-4 and has not been judged. Its synthesis gives 96,550 cells.
 
