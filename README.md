@@ -22,8 +22,10 @@ judged by `signoff run` at each level, and that build has not finished.
 - The RTL passes its function sign-off on this checkout (`signoff run --only
   lock,design,bench,mutants,coverage`, tags-1), as CI runs it on every landing.
 - The lane was built from a clean checkout of this flow through its final stage and views
-  (release-build-4, at `839c3a3`, which differs from this checkout only in records and the
-  Makefile's dependencies). Each detailed route ended with no DRC marker. After two ECO rounds its
+  (release-build-4, at `839c3a3`). This checkout differs from that commit in records, the
+  Makefile's dependencies, one check and the ECO loop (`flow/scripts/eco_final.sh`), which from
+  `0145610` keeps the pins of a round's DRT-1231 tries and begins a round again on the same inputs
+  from its last try; from an empty build folder it runs the same tries as before. Each detailed route ended with no DRC marker. After two ECO rounds its
   final database reads setup +31.8 ps at SS and hold +2.9 ps. Its `signoff run` passed eleven
   groups, equivalence, LVS, placement, slack, corners, bench and rtl among them, and then stopped
   with its machine before electrical, drc and the others reported, so it gave no verdict. That
