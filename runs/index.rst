@@ -742,12 +742,12 @@ the SRAMs' typical-only model are estimates.
    * - release-build-7
      - pdcp_lane
      - ``make signoff`` from a clean checkout on a fourth new machine: the lane through its
-       global route and into its detailed route, as release-build-6's
+       detailed route and into its first ECO round, as release-build-6's
      - +4.8 at global route
      -
      - +8.4 at global route
      -
-     - running
+     - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550
      - :doc:`release-build-7`
    * - top-cts-3

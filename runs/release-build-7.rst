@@ -21,5 +21,16 @@ What ran
        estimates, as in release-build-4, -5 and -6
    * - top, synthesis on the lane's placed port views (a second make, 3 threads, 22:54 to 22:59)
      - 96,550 cells, as in release-build-4, -5 and -6
-   * - lane, detailed route (from 22:50)
-     - running; its first iteration ended with 26,827 violations, as in release-build-5 and -6
+   * - lane, detailed route (22:50 to 01:21)
+     - no marker after the last iteration: violations 26,827, 8,499, 7,056, 651, 161, 55, 15, 10,
+       10, then 0, as in release-build-5 and -6; 532,900 vias, as in release-build-4, -5 and -6;
+       2 h 31 min, peak 21.4 GB
+   * - lane, first ECO round, first try (from 01:22)
+     - running; 215 cells added or resized, as in release-build-4, -5 and -6
+
+The key that the ECO loop wrote for the first round's inputs (``5_eco_1.ripup_key``,
+``bc6b4ee7d476c7d9bbccc207e091b21c``) is not the one that release-build-6's route gave
+(``7d44ccdf6a9424c77910aadbd04507a4``) with the same files under ``flow/`` and the same OpenROAD.
+So the routed database or its extraction differs in its bytes from release-build-6's while every
+count above is equal; this record did not find where. A round's key is only matched against files
+of the same cache folder, so the resume of ``0145610`` does not rest on it.
