@@ -25,8 +25,11 @@ What ran
      - no marker after the last iteration: violations 26,827, 8,499, 7,056, 651, 161, 55, 15, 10,
        10, then 0, as in release-build-5 and -6; 532,900 vias, as in release-build-4, -5 and -6;
        2 h 31 min, peak 21.4 GB
-   * - lane, first ECO round, first try (from 01:22)
-     - running; 215 cells added or resized, as in release-build-4, -5 and -6
+   * - lane, first ECO round, first try (01:22 to 02:11)
+     - 215 cells added or resized; violations 3,724, then 728; then DRT-1231 at
+       ``u_state_ram.snow_row0\[189\]$_DFFE_PP_/SE``, as in release-build-4, -5 and -6
+   * - the same round, second try with that pin's net routed too (from 02:11)
+     - running
 
 The key that the ECO loop wrote for the first round's inputs (``5_eco_1.ripup_key``,
 ``bc6b4ee7d476c7d9bbccc207e091b21c``) is not the one that release-build-6's route gave
