@@ -742,10 +742,10 @@ the SRAMs' typical-only model are estimates.
    * - release-build-7
      - pdcp_lane
      - ``make signoff`` from a clean checkout on a fourth new machine: the lane through its
-       detailed route and into its first ECO round, as release-build-6's
-     - +4.8 at global route
+       first ECO round (DRT-1231 retried), as release-build-5's; stopped in the second round
+     - -4.3 after the first round
      -
-     - +8.4 at global route
+     - +3.6 after the first round
      -
      - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550

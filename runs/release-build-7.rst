@@ -28,8 +28,19 @@ What ran
    * - lane, first ECO round, first try (01:22 to 02:11)
      - 215 cells added or resized; violations 3,724, then 728; then DRT-1231 at
        ``u_state_ram.snow_row0\[189\]$_DFFE_PP_/SE``, as in release-build-4, -5 and -6
-   * - the same round, second try with that pin's net routed too (from 02:11)
-     - running
+   * - the same round, second try with that pin's net routed too (02:11 to 03:53)
+     - no marker: violations 3,731, 724, 572, 90, 26, 15, 15, then 0, as in release-build-4 and
+       -5; 1 h 40 min
+   * - lane, second ECO round (from 03:54)
+     - running when the session stopped, at about 04:20
+
+Result of the first round, extracted and timed by ``eco_slack.tcl``::
+
+    eco_final: round 1, eco_slack: 5_eco_1 setup -4.3 hold 3.6 shift_hold 10.1 slew 5 cap 0
+
+the figures of release-build-4's and release-build-5's first round, so the loop goes on to a second
+round. A later session resumes from the saved ``5_eco_1`` if the cache folder is kept: its key
+(``5_eco_1.key``) matches its inputs, so it is judged again and not routed again.
 
 The key that the ECO loop wrote for the first round's inputs (``5_eco_1.ripup_key``,
 ``bc6b4ee7d476c7d9bbccc207e091b21c``) is not the one that release-build-6's route gave

@@ -33,8 +33,8 @@ judged by `signoff run` at each level, and that build has not finished.
   the lane's first ECO round and was lost with the next machine. Release-build-6 repeated them
   again through the lane's detailed route (no marker, 532,900 vias) and stopped in its first ECO
   round. Release-build-7, from a clean checkout of `b443c4c`, has repeated them through the lane's
-  detailed route (no marker, 532,900 vias) and the top's synthesis and is in the lane's first ECO
-  round.
+  first ECO round (setup -4.3 ps, hold +3.6 ps, five pins over the slew limit, as before) and the
+  top's synthesis, and stopped in the lane's second round.
 - The top of this checkout, built on the rebuilt lane's views, reached its global route in
   release-build-4 and has not been judged. Its synthesis gives 96,550 cells.
 
