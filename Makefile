@@ -208,7 +208,7 @@ signoff: final-lane views-lane final-top
 
 # the README's test command
 ci: signoff-function place-lane check-floorplan-lane check-floorplan-fails early-lane early-top \
-  check-xprop-lane check-xprop-top check-xprop-fails check-scan-lane check-scan-fails check-spef-merge check-ripup-pins check-eco-resume
+  check-xprop-lane check-xprop-top check-xprop-fails check-scan-lane check-scan-fails check-spef-merge check-ripup-pins check-eco-resume check-port-hold
 
 # layout pictures: build/LEVEL/STAGE.png from build/LEVEL/STAGE.odb
 $(BUILD)/%.png: $(BUILD)/%.odb $(BUILD)/stamps/script-picture.md5

@@ -39,3 +39,21 @@ check-ripup-pins: $(BUILD)/$(LANE)/4_place.odb
 .PHONY: check-eco-resume
 check-eco-resume:
 	bash tests/cases/eco_resume/run.sh $(PROJECT_ROOT)/$(BUILD)/eco_resume
+
+# The ECO rounds' hold repair with port buffers (repair_hold_ports, flow/scripts/port_buffers.tcl),
+# on a small case of its own (tests/cases/port_hold): a register whose input and output ports both
+# miss hold through their port buffers is repaired, and its port buffers stay. The bad input is
+# repair_timing -hold with the buffers left dont-touch, which must stop with RSZ-3009 at the input
+# port, as the top's first ECO round did at scan_in[58], and at the register on the output side.
+PORT_HOLD_RUN = PROJECT_ROOT=$(PROJECT_ROOT) LEVEL_MACROS= PORT_HOLD_REPAIR=$(1) PORT_HOLD_SIDES=$(2) \
+  $(OPENROAD) -exit -no_init tests/cases/port_hold/run.tcl > $(BUILD)/port_hold/$(1)_$(2).log 2>&1
+.PHONY: check-port-hold
+check-port-hold:
+	@mkdir -p $(BUILD)/port_hold
+	$(call PORT_HOLD_RUN,ports,both) || { cat $(BUILD)/port_hold/ports_both.log; exit 1; }
+	grep -q "^port_hold: hold met, both port buffers kept and dont-touch, both ports meet a buffer$$" $(BUILD)/port_hold/ports_both.log
+	if $(call PORT_HOLD_RUN,plain,input); then echo "hold repair through a dont-touch port buffer passed"; exit 1; fi
+	grep -q "RSZ-3009\] insert_buffer failed on drvr_pin 'd'" $(BUILD)/port_hold/plain_input.log
+	if $(call PORT_HOLD_RUN,plain,both); then echo "hold repair through a dont-touch port buffer passed"; exit 1; fi
+	grep -q "RSZ-3009\] insert_buffer failed on drvr_pin 'r0/QN'" $(BUILD)/port_hold/plain_both.log
+	@echo "port hold: repaired with the port buffers kept, and the repair without the lift stops with RSZ-3009"

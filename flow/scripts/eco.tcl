@@ -109,13 +109,16 @@ if {$eco_wires && [info exists eco_wire_setup_margin]} {
   set setup_margin $eco_wire_setup_margin
 }
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired with the port buffers' dont-touch mark lifted for the while (repair_hold_ports,
+# port_buffers.tcl): with it, a hold miss whose only load past a driver is a port buffer stops the
+# round with RSZ-3009.
+repair_hold_ports $hold_margin
 # Where the level asks for it, hold in shift mode too, on the same extraction: the clock floor
 # delays registers that scan paths leave from and arrive at, and the top's flat shift hold read
 # -0.5 ps at the fast corner after two rounds that repaired the functional mode alone (top-signoff-3).
 if {[info exists eco_shift_hold] && $eco_shift_hold} {
   read_mode shift
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_ports $hold_margin
   read_mode func
 }
 # With wire estimates, the hold buffers and the setup repair's own buffers are estimated too, the
@@ -130,10 +133,10 @@ if {$eco_wires} {
   }
   repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
   eco_estimate
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_ports $hold_margin
   if {[info exists eco_shift_hold] && $eco_shift_hold} {
     read_mode shift
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold_ports $hold_margin
     read_mode func
   }
   eco_estimate

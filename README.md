@@ -88,7 +88,7 @@ sign-off. `make model` also needs Debian's `rumur`, and the mutant proofs need S
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through placement, the floorplan check and its bad-input case, `signoff run --early` at both levels, the four-state and scan shift checks with their bad inputs, the merge of an ECO round's wire estimates into an extraction with its bad input, the naming of the pins that an ECO round's next try routes again, and the ECO loop's retry and its resume after a stop, on a stand-in for openroad |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the lane through placement, the floorplan check and its bad-input case, `signoff run --early` at both levels, the four-state and scan shift checks with their bad inputs, the merge of an ECO round's wire estimates into an extraction with its bad input, the naming of the pins that an ECO round's next try routes again, the ECO loop's retry and its resume after a stop, on a stand-in for openroad, and the ECO rounds' hold repair through port buffers with its bad input |
 | `make final-lane`, `make final-top` | a level from synthesis to its routed database and GDS in `build/LEVEL/` |
 | `make views-lane` | the lane's hand-off views, as `make views` writes them for each level; the top's floorplan reads its abstract LEF and Liberty files |
 | `make views` | each level's hand-off in `build/LEVEL/views/`: GDS, abstract LEF, Liberty at slow, fast and typical (the top's with an early-side model at each), netlist, SPEF and the SDC of each mode, with the abstract checked against the layout and the top's Liberty against the flat block at slow and fast (`build/LEVEL/reports/abstract.txt`, `build/pdcp_engine/reports/timing_model_CORNER.txt`); `make views-fails` runs both checks on their bad inputs |
