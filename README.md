@@ -23,9 +23,11 @@ judged by `signoff run` at each level, and that build has not finished.
   lock,design,bench,mutants,coverage`, tags-1), as CI runs it on every landing.
 - The lane was built from a clean checkout of this flow through its final stage and views
   (release-build-4, at `839c3a3`). This checkout differs from that commit in records, the
-  Makefile's dependencies, one check and the ECO loop (`flow/scripts/eco_final.sh`), which from
+  Makefile's dependencies, two checks, the ECO loop (`flow/scripts/eco_final.sh`), which from
   `0145610` keeps the pins of a round's DRT-1231 tries and begins a round again on the same inputs
-  from its last try; from an empty build folder it runs the same tries as before. Each detailed route ended with no DRC marker. After two ECO rounds its
+  from its last try (from an empty build folder it runs the same tries as before), and the ECO
+  rounds' hold repair, which from `ad3426e` lifts the port buffers' dont-touch mark (the lane has
+  no port buffers, so its repair is the same). Each detailed route ended with no DRC marker. After two ECO rounds its
   final database reads setup +31.8 ps at SS and hold +2.9 ps. Its `signoff run` passed eleven
   groups, equivalence, LVS, placement, slack, corners, bench and rtl among them, and then stopped
   with its machine before electrical, drc and the others reported, so it gave no verdict. That
@@ -37,6 +39,11 @@ judged by `signoff run` at each level, and that build has not finished.
   top's synthesis, and stopped in the lane's second round.
 - The top of this checkout, built on the rebuilt lane's views, reached its global route in
   release-build-4 and has not been judged. Its synthesis gives 96,550 cells.
+- The top's ECO rounds repair hold with the dont-touch mark of the port buffers lifted for the
+  while (`repair_hold_ports` in `flow/scripts/port_buffers.tcl`), since the hold repair stops with
+  RSZ-3009 when a port buffer is the only load past a driver that misses hold. CI checks this on a
+  small case of its own (`check-port-hold`). No top layout of this checkout has run an ECO round,
+  so it has not been seen on the top.
 
 Layouts of earlier commits, with ECO rounds and RTL that the checkout no longer runs, gave SIGNOFF
 PASS at both levels (lane-signoff-6 at `d6258e1`, top-signoff-6 at `047a4e1`), with the clock trunk
@@ -44,6 +51,8 @@ rule missed at both levels and the top's timing model off the flat block. Their 
 runs/, and their figures are not quoted below. The clean build of release-build-2 showed that the
 lane's ECO rounds of that time moved setup by 30 to 100 ps each time they routed the lane again.
 The open items are listed in `signoff/pending` with the runs that last measured them.
+`runs/signoff.csv`, the figures that `signoff run` holds a build to, are those recorded by
+lane-signoff-6 and top-signoff-6; no build of this checkout has recorded any.
 
 Targets against measured results, at the slow corner (SS, 0.63 V, 100 C) unless stated. Every
 figure names the run record it comes from. Figures before the clock tree have ideal clocks and
