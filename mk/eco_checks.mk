@@ -44,7 +44,8 @@ check-eco-resume:
 # on a small case of its own (tests/cases/port_hold): a register whose input and output ports both
 # miss hold through their port buffers is repaired, and its port buffers stay. The bad input is
 # repair_timing -hold with the buffers left dont-touch, which must stop with RSZ-3009 at the input
-# port, as the top's first ECO round did at scan_in[58], and at the register on the output side.
+# port, as the top's first ECO round did at its inputs (top-porthold-1), and at the register on the
+# output side.
 PORT_HOLD_RUN = PROJECT_ROOT=$(PROJECT_ROOT) LEVEL_MACROS= PORT_HOLD_REPAIR=$(1) PORT_HOLD_SIDES=$(2) \
   $(OPENROAD) -exit -no_init tests/cases/port_hold/run.tcl > $(BUILD)/port_hold/$(1)_$(2).log 2>&1
 .PHONY: check-port-hold

@@ -750,6 +750,18 @@ the SRAMs' typical-only model are estimates.
      - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550
      - :doc:`release-build-7`
+   * - top-porthold-1
+     - pdcp_engine
+     - trial top on the lane's tree-stage views with placement estimates, to its tree stage by
+       ``make``; the first ECO round's repairs by a copy of the round's script, unrouted
+     - +2.7 at the tree stage (estimate)
+     -
+     - -56.2 before the round's hold repair; +10.0 after ``repair_hold_ports``; RSZ-3009 at
+       ``m_axi_awready`` with ``repair_timing -hold`` alone
+     - not routed
+     - not routed
+     - 96,550 cells at synthesis; 34 ports buffered in the round
+     - :doc:`top-porthold-1`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair

@@ -43,12 +43,12 @@ proc buffer_bare_ports {cell} {
 }
 
 # Hold repair with the port buffers free. repair_timing -hold leaves a dont-touch load out of the
-# buffer that it puts after a driver, and stops the stage with RSZ-3009 ("no loads specified")
-# where a port buffer is the only load that misses hold: at the top, a scan input whose register's
-# clock the clock floor delays. The hold repair only adds buffers and sizes the ones it adds, so it
-# runs with the mark lifted from the port buffers, and they take it again after, whatever the
-# repair returned. A buffer that it puts between a port and its port buffer still gives that port a
-# buffer of its own. Checked by check-port-hold (tests/cases/port_hold).
+# buffer that it puts after a driver, and stops the stage with RSZ-3009 (after RSZ-3015, "no loads
+# specified") where a port buffer is the only load past a driver that misses hold: at the top's
+# inputs in the first ECO round (top-porthold-1). The hold repair only adds buffers and sizes the
+# ones it adds, so it runs with the mark lifted from the port buffers, and they take it again after,
+# whatever the repair returned. A buffer that it puts between a port and its port buffer still gives
+# that port a buffer of its own. Checked by check-port-hold (tests/cases/port_hold).
 proc repair_hold_ports {margin} {
   set buffers [get_cells -quiet port_buf_*]
   if {[llength $buffers]} {

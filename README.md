@@ -42,8 +42,11 @@ judged by `signoff run` at each level, and that build has not finished.
 - The top's ECO rounds repair hold with the dont-touch mark of the port buffers lifted for the
   while (`repair_hold_ports` in `flow/scripts/port_buffers.tcl`), since the hold repair stops with
   RSZ-3009 when a port buffer is the only load past a driver that misses hold. CI checks this on a
-  small case of its own (`check-port-hold`). No top layout of this checkout has run an ECO round,
-  so it has not been seen on the top.
+  small case of its own (`check-port-hold`). On a trial top, built to its tree stage over lane
+  views from the lane's tree and timed on placement estimates, a copy of the first round's repairs
+  stopped with RSZ-3009 at `m_axi_awready` when run with `repair_timing -hold` alone, and with
+  `repair_hold_ports` reached hold +10.0 ps (an estimate) with its 34 port buffers kept
+  (top-porthold-1). No top layout of this checkout has run an ECO round through its route.
 
 Layouts of earlier commits, with ECO rounds and RTL that the checkout no longer runs, gave SIGNOFF
 PASS at both levels (lane-signoff-6 at `d6258e1`, top-signoff-6 at `047a4e1`), with the clock trunk
