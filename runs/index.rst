@@ -762,6 +762,17 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 96,550 cells at synthesis; 34 ports buffered in the round
      - :doc:`top-porthold-1`
+   * - release-build-8
+     - pdcp_lane
+     - ``make signoff`` from a clean checkout of ``0d50d85`` (completion-tag RTL and the ECO rounds'
+       port-buffer hold repair): the lane to its detailed route; running
+     - +4.8 at global route
+     -
+     - +8.4 at global route
+     -
+     -
+     - 38,129 cells at synthesis; the top synthesized at 96,550
+     - :doc:`release-build-8`
    * - top-cts-3
      - pdcp_engine
      - tree with the lanes' insertion delay from their view, walk, repair
