@@ -762,6 +762,19 @@ the SRAMs' typical-only model are estimates.
      - not routed
      - 96,550 cells at synthesis; 34 ports buffered in the round
      - :doc:`top-porthold-1`
+   * - top-porthold-2
+     - pdcp_engine
+     - top-porthold-1's trial top and copy of the first ECO round, with the round's setup repair
+       kept; unrouted
+     - -14.55 before the round, +20.1 after its setup repair, +15.0 after its hold repair
+       (estimates)
+     -
+     - -55.8 before the round; +10.0 after ``repair_hold_ports``; RSZ-3009 at ``m_axi_awready``
+       with ``repair_timing -hold`` alone
+     - not routed
+     - not routed
+     - 34 ports buffered, 1,880 hold buffers
+     - :doc:`top-porthold-2`
    * - release-build-8
      - pdcp_lane
      - ``make signoff`` from a clean checkout of ``0d50d85`` (completion-tag RTL and the ECO rounds'

@@ -48,7 +48,10 @@ judged by `signoff run` at each level, and that build has not finished.
   views from the lane's tree and timed on placement estimates, a copy of the first round's repairs
   stopped with RSZ-3009 at `m_axi_awready` when run with `repair_timing -hold` alone, and with
   `repair_hold_ports` reached hold +10.0 ps (an estimate) with its 34 port buffers kept
-  (top-porthold-1). No top layout of this checkout has run an ECO round through its route.
+  (top-porthold-1). With the round's setup repair kept ahead of it (setup -14.6 to +20.1 ps), the
+  plain repair stopped at the same port and `repair_hold_ports` again reached +10.0 ps, after
+  1,880 hold buffers (top-porthold-2). No top layout of this checkout has run an ECO round
+  through its route.
 
 Layouts of earlier commits, with ECO rounds and RTL that the checkout no longer runs, gave SIGNOFF
 PASS at both levels (lane-signoff-6 at `d6258e1`, top-signoff-6 at `047a4e1`), with the clock trunk
