@@ -778,12 +778,12 @@ the SRAMs' typical-only model are estimates.
    * - release-build-8
      - pdcp_lane
      - ``make signoff`` from a clean checkout of ``0d50d85`` (completion-tag RTL and the ECO rounds'
-       port-buffer hold repair): the lane to its detailed route; running
+       port-buffer hold repair): the lane through its detailed route; running
      - +4.8 at global route
      -
      - +8.4 at global route
      -
-     -
+     - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550
      - :doc:`release-build-8`
    * - top-cts-3

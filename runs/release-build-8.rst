@@ -21,5 +21,9 @@ What ran
        estimates, as in release-build-4 to -7
    * - top, synthesis on the lane's placed port views (a second make, 3 threads, 01:11 to 01:16)
      - 96,550 cells, as in release-build-4 to -7
-   * - lane, detailed route (from 01:10)
+   * - lane, detailed route (01:10 to 03:44)
+     - no marker after the last iteration: violations 26,827, 8,499, 7,056, 651, 161, 55, 15, 10,
+       10, then 0, as in release-build-5 to -7; 532,900 vias, as in release-build-4 to -7;
+       2 h 31 min in the router, peak 21.2 GB
+   * - lane, first ECO round (from 03:44)
      - running
