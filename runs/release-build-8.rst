@@ -25,5 +25,8 @@ What ran
      - no marker after the last iteration: violations 26,827, 8,499, 7,056, 651, 161, 55, 15, 10,
        10, then 0, as in release-build-5 to -7; 532,900 vias, as in release-build-4 to -7;
        2 h 31 min in the router, peak 21.2 GB
-   * - lane, first ECO round (from 03:44)
+   * - lane, first ECO round, first try (03:45 to 04:19)
+     - 215 cells added or resized; violations 3,724, then 728; then DRT-1231 at
+       ``u_state_ram.snow_row0\[189\]$_DFFE_PP_/SE``, as in release-build-4 to -7
+   * - the same round, second try with that pin's net routed too (from 04:19)
      - running
