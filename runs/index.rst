@@ -778,10 +778,11 @@ the SRAMs' typical-only model are estimates.
    * - release-build-8
      - pdcp_lane
      - ``make signoff`` from a clean checkout of ``0d50d85`` (completion-tag RTL and the ECO rounds'
-       port-buffer hold repair): the lane through its detailed route; running
-     - +4.8 at global route
+       port-buffer hold repair): the lane through its first ECO round (DRT-1231 retried), as
+       release-build-7's; stopped in the second round
+     - -4.3 after the first round
      -
-     - +8.4 at global route
+     - +3.6 after the first round
      -
      - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550

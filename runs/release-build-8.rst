@@ -28,5 +28,26 @@ What ran
    * - lane, first ECO round, first try (03:45 to 04:19)
      - 215 cells added or resized; violations 3,724, then 728; then DRT-1231 at
        ``u_state_ram.snow_row0\[189\]$_DFFE_PP_/SE``, as in release-build-4 to -7
-   * - the same round, second try with that pin's net routed too (from 04:19)
-     - running
+   * - the same round, second try with that pin's net routed too (04:19 to 05:35)
+     - no marker: violations 3,731, 724, 572, 90, 26, 15, 15, then 0, as in release-build-4, -5
+       and -7
+   * - lane, second ECO round (from 05:36)
+     - running when this record was last written (06:00 UTC); the session's stop ends the run
+
+Result of the first round, extracted and timed by ``eco_slack.tcl``::
+
+    eco_final: round 1, eco_slack: 5_eco_1 setup -4.3 hold 3.6 shift_hold 10.1 slew 5 cap 0
+
+the figures of release-build-4's, -5's and -7's first round, so the loop goes on to a second round.
+The round's key (``5_eco_1.key``) was written beside its extraction, so a later run of
+``make signoff`` on the same cache folder judges the round again and does not route it again; the
+pin of the first try is kept in ``5_eco_1.ripup_pins``.
+
+What is not shown
+-----------------
+
+The run has not reached the lane's later ECO rounds, its final stage, its views or its
+``signoff run``, nor any stage of the top after synthesis. The top's first ECO round, where the
+build of ``9ea4032`` stopped, has not run in this build, so the mend of ``ad3426e`` is still seen
+only on its own check and on the trial tops of top-porthold-1 and -2. Both levels are without a
+verdict.
