@@ -1,5 +1,5 @@
 release-build-7: both levels from a clean checkout, on a fourth new machine
-==========================================================================
+===========================================================================
 
 The machine of release-build-6 was replaced, and its cache folder, with the lane's detailed route
 and the first try of its first ECO round, went with it. ``make signoff THREADS=12`` was started

@@ -1,5 +1,5 @@
 release-build-8: both levels from a clean checkout of the ECO rounds' port-buffer hold repair
-============================================================================================
+=============================================================================================
 
 ``make signoff THREADS=12`` was started at ``0d50d85`` in a clean clone, with ``build/`` a link to
 an empty cache folder (15 cores, 47 GB), at 00:47 UTC. ``0d50d85`` carries the completion-tag RTL

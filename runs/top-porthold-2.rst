@@ -1,5 +1,5 @@
 top-porthold-2: the top's first ECO round's repairs on the trial top, with the setup repair
-==========================================================================================
+===========================================================================================
 
 top-porthold-1 ran the top's first ECO round's hold repair on a trial top with the round's setup
 repair left out, so what the setup repair does ahead of the hold repair was not seen. This run
