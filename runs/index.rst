@@ -778,11 +778,11 @@ the SRAMs' typical-only model are estimates.
    * - release-build-8
      - pdcp_lane
      - ``make signoff`` from a clean checkout of ``0d50d85`` (completion-tag RTL and the ECO rounds'
-       port-buffer hold repair): the lane through its first ECO round (DRT-1231 retried), as
-       release-build-7's; stopped in the second round
-     - -4.3 after the first round
+       port-buffer hold repair): the lane through two ECO rounds (DRT-1231 retried in the
+       first), as release-build-4's; stopped in its final stage
+     - +31.8 after the second round
      -
-     - +3.6 after the first round
+     - +2.9 after the second round (shift +10.1)
      -
      - 0 after the detailed route (532,900 vias)
      - 38,129 cells at synthesis; the top synthesized at 96,550

@@ -31,14 +31,20 @@ What ran
    * - the same round, second try with that pin's net routed too (04:19 to 05:35)
      - no marker: violations 3,731, 724, 572, 90, 26, 15, 15, then 0, as in release-build-4, -5
        and -7
-   * - lane, second ECO round (from 05:36)
-     - running when this record was last written (06:00 UTC); the session's stop ends the run
+   * - lane, second ECO round (05:36 to 06:28)
+     - 45 cells added or resized; no marker: violations 1,102, 227, 161, 15, 3, 1, then 0;
+       extracted and timed: setup +31.8 ps, hold +2.9 ps, shift hold +10.1 ps, no pin over the
+       slew or capacitance limit, the figures of release-build-4's second round; the loop ends
+       there and ``5_eco`` is ``5_eco_2``
+   * - lane, final stage (from 06:28)
+     - running when this record was last written (06:29 UTC); the session's stop ends the run
 
 Result of the first round, extracted and timed by ``eco_slack.tcl``::
 
     eco_final: round 1, eco_slack: 5_eco_1 setup -4.3 hold 3.6 shift_hold 10.1 slew 5 cap 0
 
 the figures of release-build-4's, -5's and -7's first round, so the loop goes on to a second round.
+Its key and the second round's (``5_eco_2.key``) are kept beside their extractions.
 The round's key (``5_eco_1.key``) was written beside its extraction, so a later run of
 ``make signoff`` on the same cache folder judges the round again and does not route it again; the
 pin of the first try is kept in ``5_eco_1.ripup_pins``.
@@ -46,8 +52,8 @@ pin of the first try is kept in ``5_eco_1.ripup_pins``.
 What is not shown
 -----------------
 
-The run has not reached the lane's later ECO rounds, its final stage, its views or its
-``signoff run``, nor any stage of the top after synthesis. The top's first ECO round, where the
+The run has not finished the lane's final stage, nor reached its views or its ``signoff run``,
+nor any stage of the top after synthesis. The top's first ECO round, where the
 build of ``9ea4032`` stopped, has not run in this build, so the mend of ``ad3426e`` is still seen
 only on its own check and on the trial tops of top-porthold-1 and -2. Both levels are without a
 verdict.

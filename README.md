@@ -39,8 +39,10 @@ judged by `signoff run` at each level, and that build has not finished.
   top's synthesis, and stopped in the lane's second round. Release-build-8, from a clean checkout
   of `0d50d85`, has repeated the lane's figures through its global route (setup +4.8 ps, hold
   +8.4 ps, estimates), its detailed route (no marker, 532,900 vias), its first ECO round (setup
-  -4.3 ps, hold +3.6 ps, five pins over the slew limit) and the top's synthesis, and stopped in
-  the lane's second round. No stage of the top after its synthesis has run in it.
+  -4.3 ps, hold +3.6 ps, five pins over the slew limit), its second ECO round (setup +31.8 ps,
+  hold +2.9 ps, shift hold +10.1 ps, no pin over the slew or capacitance limit, extracted) and the
+  top's synthesis, and stopped in the lane's final stage. No stage of the top after its synthesis
+  has run in it.
 - The top of this checkout, built on the rebuilt lane's views, reached its global route in
   release-build-4 and has not been judged. Its synthesis gives 96,550 cells.
 - The top's ECO rounds repair hold with the dont-touch mark of the port buffers lifted for the
