@@ -43,11 +43,14 @@ Result of the first round, extracted and timed by ``eco_slack.tcl``::
 
     eco_final: round 1, eco_slack: 5_eco_1 setup -4.3 hold 3.6 shift_hold 10.1 slew 5 cap 0
 
-the figures of release-build-4's, -5's and -7's first round, so the loop goes on to a second round.
-Its key and the second round's (``5_eco_2.key``) are kept beside their extractions.
-The round's key (``5_eco_1.key``) was written beside its extraction, so a later run of
-``make signoff`` on the same cache folder judges the round again and does not route it again; the
-pin of the first try is kept in ``5_eco_1.ripup_pins``.
+the figures of release-build-4's, -5's and -7's first round, so the loop goes on to a second round,
+which ends it::
+
+    eco_final: round 2, eco_slack: 5_eco_2 setup 31.8 hold 2.9 shift_hold 10.1 slew 0 cap 0
+
+Each round's key (``5_eco_1.key``, ``5_eco_2.key``) was written beside its extraction, so a later
+run of ``make signoff`` on the same cache folder judges the rounds again and does not route them
+again; the pin of the first round's first try is kept in ``5_eco_1.ripup_pins``.
 
 What is not shown
 -----------------
